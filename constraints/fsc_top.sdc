@@ -95,18 +95,31 @@ set_output_delay {*}$host_outside -min 0.0                 [get_ports host_tread
 # ============================================================================
 # Port budgets: scan
 # ============================================================================
-# A chain may run on either clock, so the scan ports carry a budget against
-# both.
-set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$core_outside -max $scan_budget($mode) $scan_inputs
-set_input_delay  {*}$core_outside -min 0.0                 $scan_inputs
-set_input_delay  {*}$host_outside -max $scan_budget($mode) $scan_inputs -add_delay
-set_input_delay  {*}$host_outside -min 0.0                 $scan_inputs -add_delay
-set_output_delay {*}$core_outside -max $scan_budget($mode) $scan_outputs
-set_output_delay {*}$core_outside -min 0.0                 $scan_outputs
-set_output_delay {*}$host_outside -max $scan_budget($mode) $scan_outputs -add_delay
-set_output_delay {*}$host_outside -min 0.0                 $scan_outputs -add_delay
+# Chains 0 to 6 shift on core_clk and chain 7 on host_clk, so each scan data
+# port has a budget against its own chain's clock. Scan enable and test mode
+# reach registers of both clocks and carry a budget against both.
+set core_chains {0 1 2 3 4 5 6}
+set host_chains {7}
+set core_scan_inputs  [get_ports [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]
+set host_scan_inputs  [get_ports [lmap chain $host_chains {format "scan_in\[%d\]" $chain}]]
+set host_scan_outputs [get_ports [lmap chain $host_chains {format "scan_out\[%d\]" $chain}]]
+set scan_controls     [get_ports {scan_en scan_mode}]
+
+set_input_delay  {*}$core_outside -max $scan_budget($mode) $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0.0                 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget($mode) $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0                 $core_scan_outputs
+
+set_input_delay  {*}$host_outside -max $scan_budget($mode) $host_scan_inputs
+set_input_delay  {*}$host_outside -min 0.0                 $host_scan_inputs
+set_output_delay {*}$host_outside -max $scan_budget($mode) $host_scan_outputs
+set_output_delay {*}$host_outside -min 0.0                 $host_scan_outputs
+
+set_input_delay  {*}$core_outside -max $scan_budget($mode) $scan_controls
+set_input_delay  {*}$core_outside -min 0.0                 $scan_controls
+set_input_delay  {*}$host_outside -max $scan_budget($mode) $scan_controls -add_delay
+set_input_delay  {*}$host_outside -min 0.0                 $scan_controls -add_delay
 
 # ============================================================================
 # Asynchronous resets

@@ -18,6 +18,17 @@ file mkdir $build_dir/reports
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+# Seven core_clk chains on scan_in[6:0], each a run of the top's own flops
+# followed by two or three of the partitions' chains, and one host_clk chain
+# on scan_in[7]. A synchronizer's first stage never feeds a partition or a
+# port.
+source $::env(PROJECT_ROOT)/scripts/scan_top.tcl
+stitch_top_chains {0 1 2 3 4 5 6} 7 $::env(PARTITION_SCAN_CHAINS) 40.0 {*.meta*} \
+    $build_dir/reports/4_place_scan_chains.txt
+
+# ============================================================================
 # Tie cells
 # ============================================================================
 # The floorplan gave every tied pin a tie cell of its own (about 1,400 SRAM
