@@ -23,7 +23,7 @@ ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: FORCE platform
 .PHONY: antenna-synth antenna-floorplan antenna-pdn antenna-place antenna-cts antenna-grt antenna-route antenna-final antenna-views
 .PHONY: antenna-scan-sim antenna-check ci-antenna
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-scan-sim
 
 # ============================================================================
 # Platform
@@ -172,9 +172,11 @@ TOP_MAKE    = $(TOP_ORFS) BUILD_DIR=$(TOP) RESULTS_DIR=$(TOP) \
               LOG_DIR=$(TOP)/logs REPORTS_DIR=$(TOP)/reports OBJECTS_DIR=$(TOP)/objects
 TOP_RUN     = $(TOP_MAKE) run
 TOP_SYNTH   = $(TOP)/orfs/results/ihp-sg13g2/fsc_top/base
-TOP_COMMON := $(TOP_CONFIG) $(ROOT)/constraints/fsc_top.sdc $(PLATFORM_HASH)
-TOP_STAGE  := $(TOP_COMMON) $(ROOT)/scripts/flow_common.tcl $(ROOT)/flow/fsc_top/load.tcl
+TOP_COMMON := $(TOP_CONFIG) $(PLATFORM_HASH)
+TOP_STAGE  := $(TOP_COMMON) $(ROOT)/constraints/fsc_top.sdc $(ROOT)/scripts/flow_common.tcl \
+              $(ROOT)/flow/fsc_top/load.tcl
 TOP_CLOCK  := $(ROOT)/flow/fsc_top/clock_trunk.tcl
+TOP_REPAIR := $(ROOT)/flow/fsc_top/repair.tcl
 
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -188,7 +190,9 @@ $(TOP)/synth.hash: $(PLATFORM_DONE) FORCE
 	@$(STAMP) $@ $(sort $(wildcard $(ROOT)/rtl/*.sv)) $(ROOT)/flow/synth/synth.tcl $(TOP_COMMON)
 
 # ORFS's own synth target also links a database, which needs the partition's
-# LEF; the netlist is all that the top's stages read.
+# LEF; the netlist is all that the top's stages read. Synthesis takes its
+# clock period from the configuration, so the SDC is hashed from the
+# floorplan on.
 $(TOP)/1_synth.v: $(TOP)/synth.hash
 	mkdir -p $(TOP)/reports $(TOP)/logs
 	$(TOP_ORFS) clean_synth
@@ -228,14 +232,14 @@ $(TOP)/4_place.odb: $(TOP)/place.hash
 
 # Clock trunk, tree and post-tree repair
 $(TOP)/cts.hash: $(TOP)/4_place.odb FORCE
-	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/cts.tcl $(TOP_CLOCK) $(TOP_STAGE)
+	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/cts.tcl $(TOP_CLOCK) $(TOP_REPAIR) $(TOP_STAGE)
 
 $(TOP)/5_cts.odb: $(TOP)/cts.hash
 	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_top/cts.tcl RUN_LOG_NAME_STEM=5_cts
 
 # Global route, repair and antenna diodes
 $(TOP)/grt.hash: $(TOP)/5_cts.odb FORCE
-	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/route.tcl $(TOP_STAGE)
+	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/route.tcl $(TOP_REPAIR) $(TOP_STAGE)
 
 $(TOP)/6_1_grt.odb: $(TOP)/grt.hash
 	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_top/route.tcl RUN_LOG_NAME_STEM=6_1_grt ROUTE_STEP=global
@@ -270,3 +274,10 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/partition_gds.hash $(ROOT)/flow/fs
 	klayout -b -r $(ROOT)/flow/fsc_top/merge_partition.py \
 	    -rd top_gds=$(TOP)/6_1_merged.gds -rd partition_gds=$(ANT)/6_final.gds \
 	    -rd out_gds=$@ 2>&1 | tee $(TOP)/logs/6_4_merge_partition.log
+
+# Scan flush
+# Every chain of the final netlists of both levels must pass, and a copy
+# with one link cut must fail.
+top-scan-sim: $(TOP)/6_final.odb
+	python3 $(ROOT)/tests/scan/run_top_scan_sim.py
+	python3 $(ROOT)/tests/scan/run_top_scan_sim.py --cut

@@ -41,8 +41,106 @@ from   = ["core_rst_n", "host_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins; each enters reset_sync in its own domain and sync_2ff in the other"
 
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "host_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so in shift each reset pin reaches its domain's registers directly"
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after synthesis; the RTL declares the ports only"
+
+# Grid feed points: both ends of every TopMetal2 strap on the die's west and
+# east edges, as pdn.tcl lists them in reports/feed_points.txt
+[power]
+sources.VDD = [
+    ["TopMetal2", 1.00, 1674.60],
+    ["TopMetal2", 3439.00, 1674.60],
+    ["TopMetal2", 1.00, 1591.44],
+    ["TopMetal2", 3439.00, 1591.44],
+    ["TopMetal2", 1.00, 1508.28],
+    ["TopMetal2", 3439.00, 1508.28],
+    ["TopMetal2", 1.00, 1425.12],
+    ["TopMetal2", 3439.00, 1425.12],
+    ["TopMetal2", 1.00, 1341.96],
+    ["TopMetal2", 3439.00, 1341.96],
+    ["TopMetal2", 1.00, 1258.80],
+    ["TopMetal2", 3439.00, 1258.80],
+    ["TopMetal2", 1.00, 1175.64],
+    ["TopMetal2", 3439.00, 1175.64],
+    ["TopMetal2", 1.00, 1092.48],
+    ["TopMetal2", 3439.00, 1092.48],
+    ["TopMetal2", 1.00, 1009.32],
+    ["TopMetal2", 3439.00, 1009.32],
+    ["TopMetal2", 1.00, 926.16],
+    ["TopMetal2", 3439.00, 926.16],
+    ["TopMetal2", 1.00, 843.00],
+    ["TopMetal2", 3439.00, 843.00],
+    ["TopMetal2", 1.00, 759.84],
+    ["TopMetal2", 3439.00, 759.84],
+    ["TopMetal2", 1.00, 676.68],
+    ["TopMetal2", 3439.00, 676.68],
+    ["TopMetal2", 1.00, 593.52],
+    ["TopMetal2", 3439.00, 593.52],
+    ["TopMetal2", 1.00, 510.36],
+    ["TopMetal2", 3439.00, 510.36],
+    ["TopMetal2", 1.00, 427.20],
+    ["TopMetal2", 3439.00, 427.20],
+    ["TopMetal2", 1.00, 344.04],
+    ["TopMetal2", 3439.00, 344.04],
+    ["TopMetal2", 1.00, 260.88],
+    ["TopMetal2", 3439.00, 260.88],
+    ["TopMetal2", 1.00, 177.72],
+    ["TopMetal2", 3439.00, 177.72],
+    ["TopMetal2", 1.00, 94.56],
+    ["TopMetal2", 3439.00, 94.56],
+    ["TopMetal2", 1.00, 11.40],
+    ["TopMetal2", 3439.00, 11.40],
+]
+sources.VSS = [
+    ["TopMetal2", 1.00, 1689.60],
+    ["TopMetal2", 3439.00, 1689.60],
+    ["TopMetal2", 1.00, 1606.44],
+    ["TopMetal2", 3439.00, 1606.44],
+    ["TopMetal2", 1.00, 1523.28],
+    ["TopMetal2", 3439.00, 1523.28],
+    ["TopMetal2", 1.00, 1440.12],
+    ["TopMetal2", 3439.00, 1440.12],
+    ["TopMetal2", 1.00, 1356.96],
+    ["TopMetal2", 3439.00, 1356.96],
+    ["TopMetal2", 1.00, 1273.80],
+    ["TopMetal2", 3439.00, 1273.80],
+    ["TopMetal2", 1.00, 1190.64],
+    ["TopMetal2", 3439.00, 1190.64],
+    ["TopMetal2", 1.00, 1107.48],
+    ["TopMetal2", 3439.00, 1107.48],
+    ["TopMetal2", 1.00, 1024.32],
+    ["TopMetal2", 3439.00, 1024.32],
+    ["TopMetal2", 1.00, 941.16],
+    ["TopMetal2", 3439.00, 941.16],
+    ["TopMetal2", 1.00, 858.00],
+    ["TopMetal2", 3439.00, 858.00],
+    ["TopMetal2", 1.00, 774.84],
+    ["TopMetal2", 3439.00, 774.84],
+    ["TopMetal2", 1.00, 691.68],
+    ["TopMetal2", 3439.00, 691.68],
+    ["TopMetal2", 1.00, 608.52],
+    ["TopMetal2", 3439.00, 608.52],
+    ["TopMetal2", 1.00, 525.36],
+    ["TopMetal2", 3439.00, 525.36],
+    ["TopMetal2", 1.00, 442.20],
+    ["TopMetal2", 3439.00, 442.20],
+    ["TopMetal2", 1.00, 359.04],
+    ["TopMetal2", 3439.00, 359.04],
+    ["TopMetal2", 1.00, 275.88],
+    ["TopMetal2", 3439.00, 275.88],
+    ["TopMetal2", 1.00, 192.72],
+    ["TopMetal2", 3439.00, 192.72],
+    ["TopMetal2", 1.00, 109.56],
+    ["TopMetal2", 3439.00, 109.56],
+    ["TopMetal2", 1.00, 26.40],
+    ["TopMetal2", 3439.00, 26.40],
+]

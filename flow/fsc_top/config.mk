@@ -46,14 +46,16 @@ export ADDITIONAL_FAST_LIBS = $(foreach name,$(LIBRARY_NAMES),$(PLATFORM_DIR)/li
 export ADDITIONAL_TYP_LIBS  = $(foreach name,$(LIBRARY_NAMES),$(PLATFORM_DIR)/lib/$(name)_$(SRAM_TYP_CORNER).lib)
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 
-# Partition views, written by partition_views.tcl from the partition's own
-# database. Synthesis does not read them, so it need not wait for the
-# partition.
-export PARTITION_SOURCE_DB ?= $(PROJECT_ROOT)/build/fsc_antenna/4_place.odb
-export PARTITION_SDC        = $(PROJECT_ROOT)/constraints/fsc_antenna.sdc
-export PARTITION_LEF        = $(BUILD_DIR)/views/fsc_antenna.lef
-export PARTITION_SLOW_LIB   = $(BUILD_DIR)/views/fsc_antenna_slow.lib
-export PARTITION_FAST_LIB   = $(BUILD_DIR)/views/fsc_antenna_fast.lib
+# The partition's own flow writes its abstract and one timing view a corner
+# from its routed database. Synthesis does not read them.
+PARTITION_BUILD = $(PROJECT_ROOT)/build/fsc_antenna
+export PARTITION_LEF      = $(PARTITION_BUILD)/views/fsc_antenna.lef
+export PARTITION_SLOW_LIB = $(PARTITION_BUILD)/views/fsc_antenna_slow.lib
+export PARTITION_FAST_LIB = $(PARTITION_BUILD)/views/fsc_antenna_fast.lib
+export PARTITION_GDS      = $(PARTITION_BUILD)/6_final.gds
+
+# The partition's scan chains, stitched inside it, join the top's chains.
+export PARTITION_SCAN_CHAINS = $(PARTITION_BUILD)/reports/4_place_scan_chains.txt
 
 # ============================================================================
 # Synthesis

@@ -77,8 +77,10 @@ set partition_east  [expr {$partition_x + $partition_width}]
 # SRAM column
 # ============================================================================
 # The six two-port SRAMs stand in pairs against the east edge of the core.
-# The lower SRAM of a pair is mirrored (MX), so both face the 120 um channel
+# The lower SRAM of a pair is mirrored (MX), so both face the channel
 # between them, which holds the pair's registers, tie and hold cells. The
+# channel is 120 um, and 170 um for the work banks: at 120 um their mouth
+# overflowed the global route by about 170 tracks, mostly on Metal5. The
 # work banks pair up, the accumulators pair by antenna, and u_ref sits over
 # the work banks, mirrored so that its pins face the north region.
 # Each macro's lower edge is rounded up to the row grid.
@@ -90,7 +92,7 @@ set sram_column {
                     u_acc2     RM_IHPSG13_2P_256x32_c2_bm_bist   MX       20.0
                     u_acc3     RM_IHPSG13_2P_256x32_c2_bm_bist   R0      120.0
                     u_work0    RM_IHPSG13_2P_256x32_c2_bm_bist   MX       20.0
-                    u_work1    RM_IHPSG13_2P_256x32_c2_bm_bist   R0      120.0
+                    u_work1    RM_IHPSG13_2P_256x32_c2_bm_bist   R0      170.0
                     u_ref      RM_IHPSG13_1P_256x32_c2_bm_bist   MX       20.0
 }
 

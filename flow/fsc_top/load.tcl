@@ -33,6 +33,7 @@ if {[file extension $stage_input] eq ".v"} {
 } else {
     read_db $stage_input
 }
+set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------
 # Constraints and wire parasitics

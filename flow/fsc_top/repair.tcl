@@ -1,0 +1,53 @@
+# ============================================================================
+# repair.tcl
+# Timing repair shared by the top's stages
+# ============================================================================
+
+# Repair leaves clock gates' enable checks alone. Each cell on a path that
+# misses one is replaced by the strongest of its own family up to drive 4.
+proc upsize_gating_paths {} {
+    set replaced 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
+        set endpoint [get_property $path endpoint]
+        if {[get_property [get_cells -of_objects $endpoint] ref_name] ne $::env(CLOCK_GATE_CELL)} continue
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {![regexp {^(.+)_(\d+)$} [get_property $cell ref_name] -> family drive]} continue
+            set strongest ""
+            foreach size {2 4} {
+                set candidate [get_lib_cells -quiet */${family}_$size]
+                if {$size > $drive && $candidate ne "" && ![get_property [lindex $candidate 0] dont_use]} {
+                    set strongest ${family}_$size
+                }
+            }
+            if {$strongest ne ""} {
+                replace_cell [get_full_name $cell] $strongest
+                incr replaced
+            }
+        }
+    }
+    return $replaced
+}
+
+# Setup is repaired in mode func. For hold, scan enable and test mode are
+# freed, so that the shift paths and the reset bypass get repaired too;
+# with scan enable free in setup, every scan enable pin would be timed at
+# the functional period and budget, which mode shift never asks for. Slew
+# and load are repaired with 20% to spare: sign-off extracts the slow corner
+# with about 12% more capacitance than the nominal rules. The delay cells
+# are lifted from the don't-use list for hold repair only.
+proc repair_stage {hold_margin} {
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 \
+        -sequence "unbuffer,sizeup,swap,buffer" -max_buffer_percent 5
+    utl::info FLW 152 "[upsize_gating_paths] cells upsized on clock gate enable paths"
+
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    unset_dont_use $::env(HOLD_BUF_CELLS)
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $::env(DONT_USE_CELLS)
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+}

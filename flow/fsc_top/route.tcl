@@ -1,0 +1,235 @@
+# ============================================================================
+# route.tcl
+# Global and detailed routing of the top
+# ============================================================================
+# ROUTE_STEP selects the step: global (5_cts.odb to 6_1_grt.odb) or
+# detailed (6_1_grt.odb to 6_2_route.odb), so that the global route is
+# judged before the long detailed route starts.
+
+set build_dir $::env(BUILD_DIR)
+set reports   $build_dir/reports
+set step      $::env(ROUTE_STEP)
+if {$step eq "global"} {
+    set stage_input $build_dir/5_cts.odb
+} elseif {$step eq "detailed"} {
+    set stage_input $build_dir/6_1_grt.odb
+} else {
+    utl::error FLW 150 "ROUTE_STEP is '$step', not global or detailed"
+}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] repair.tcl]
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+# Total overflow in a congestion report, against overflow_limit
+proc check_overflow {report} {
+    set overflow_limit 20
+    set total 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach line [split [read $file] \n] {
+            if {[regexp {overflow:(\d+)} $line -> overflow]} {
+                incr total $overflow
+            } elseif {[regexp {^\s*comment:} $line]} {
+                utl::error FLW 155 "congestion report line not understood: $line"
+            }
+        }
+        close $file
+    }
+    if {$total > $overflow_limit} {
+        utl::error FLW 156 "global route overflow $total, over $overflow_limit"
+    }
+    utl::info FLW 157 "global route overflow $total ([file tail $report])"
+}
+
+proc sta_pin_of {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Timing summary of one step, kept in reports/ and in the log
+proc report_route_timing {stem} {
+    set reports $::env(BUILD_DIR)/reports
+    set summary $reports/${stem}_summary.txt
+    tee -file $summary          {report_worst_slack -max}
+    tee -file $summary -append  {report_tns -max}
+    tee -file $summary -append  {report_worst_slack -min}
+    tee -file $summary -append  {report_tns -min}
+    tee -file $summary -append  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 3 > $reports/${stem}_paths.txt
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 3 > $reports/${stem}_hold_paths.txt
+}
+
+# Signals on Metal2 to TopMetal1 with the platform's capacity adjustment,
+# eased to 15% on Metal5 and TopMetal1: only these cross the SRAMs, and the
+# placed design's congestion estimate overflowed on Metal5 at the mouths of
+# the SRAM channels. Clock nets between buffers (the trunk and the tree's
+# upper levels) keep to Metal4 and above.
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+set_routing_layers -clock Metal4-$::env(MAX_ROUTING_LAYER)
+
+if {$step eq "global"} {
+    # ========================================================================
+    # Partition pins on the south edge
+    # ========================================================================
+    # A net that reaches pins on the south edges of several partitions (the
+    # synchronized core reset) would be routed straight through them, where
+    # the partitions leave no track. Each such pin gets a buffer of its own
+    # at the east end of the channel under its partition, so that the net
+    # runs up the channel east of the partitions and along each channel.
+    set block_dbu [$block getDbUnitsPerMicron]
+    set south_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fsc_antenna"} continue
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] eq "CLOCK"} continue
+            lassign [$iterm getAvgXY] found x y
+            if {$y > [$box yMin] + $block_dbu} continue
+            set partitions_reached 0
+            foreach load [$net getITerms] {
+                if {[[[$load getInst] getMaster] getName] eq "fsc_antenna"} {
+                    incr partitions_reached
+                }
+            }
+            if {$partitions_reached >= 2} {
+                lappend south_pins $iterm
+            }
+        }
+    }
+    set fed 0
+    foreach iterm $south_pins {
+        set box [[$iterm getInst] getBBox]
+        set location [list [expr {[$box xMax] / double($block_dbu) + 20.0}] \
+            [expr {[$box yMin] / double($block_dbu) - 18.9}]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_pin_of $iterm] -location $location \
+            -buffer_name south_feed_$fed -net_name south_feed_$fed
+        incr fed
+    }
+    utl::info FLW 153 "$fed partition pins on south edges fed through buffers of their own"
+
+    # ========================================================================
+    # Partition boundary diodes
+    # ========================================================================
+    # The partition's abstract has no antenna values, so a long top wire
+    # into one of its inputs, or from one of its outputs into a gate, can
+    # break the rule in the merged layout while check_antennas passes. A
+    # diode goes beside each partition input and beside each gate that a
+    # partition output drives.
+    set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fsc_antenna"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} {
+                set targets [list $iterm]
+            } elseif {[$iterm isOutputSignal]} {
+                set targets {}
+                foreach load [$net getITerms] {
+                    if {$load ne $iterm && [$load isInputSignal]
+                        && ![[[$load getInst] getMaster] isBlock]} {
+                        lappend targets $load
+                    }
+                }
+            } else {
+                continue
+            }
+            foreach target $targets {
+                set diode [odb::dbInst_create $block $diode_master boundary_diode_$diodes]
+                lassign [$target getAvgXY] found x y
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                [$diode findITerm $::env(DIODE_PIN)] connect $net
+                incr diodes
+            }
+        }
+    }
+    utl::info FLW 151 "$diodes partition boundary diodes"
+    detailed_placement
+    global_connect
+
+    # ========================================================================
+    # Global route
+    # ========================================================================
+    # A few GCells at the SRAM column's west edge can stay one track over
+    # after the router's iterations. The detailed router clears those, so
+    # the stage goes on below overflow_limit and stops above it.
+    file delete -force $reports/6_1_grt_congestion.rpt
+    global_route -congestion_iterations 50 -verbose -allow_congestion \
+        -congestion_report_file $reports/6_1_grt_congestion.rpt
+    check_overflow $reports/6_1_grt_congestion.rpt
+    estimate_parasitics -global_routing
+    report_route_timing 6_1_grt_before_repair
+
+    # ========================================================================
+    # Repair on global-route parasitics
+    # ========================================================================
+    # As after the tree, with 0.08 ns of hold margin for the detailed
+    # route's longer wires.
+    repair_stage 0.08
+
+    global_route -start_incremental
+    detailed_placement
+    file delete -force $reports/6_1_grt_congestion_repair.rpt
+    global_route -end_incremental \
+        -congestion_report_file $reports/6_1_grt_congestion_repair.rpt
+    check_overflow $reports/6_1_grt_congestion_repair.rpt
+
+    # ========================================================================
+    # Antennas
+    # ========================================================================
+    # Diodes where a long wire reaches a gate, with a margin on the ratio for
+    # the detailed route's longer wires.
+    repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 20
+    check_placement -verbose
+    global_connect
+    check_antennas -report_file $reports/6_1_grt_antennas.txt
+
+    estimate_parasitics -global_routing
+    report_route_timing 6_1_grt
+    report_design_area
+
+    check_supplies
+    write_db $build_dir/6_1_grt.odb
+} else {
+    # ========================================================================
+    # Detailed route
+    # ========================================================================
+    detailed_route \
+        -output_drc  $reports/6_2_route_drc.rpt \
+        -output_maze $build_dir/objects/6_2_route_maze.log \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    write_db $build_dir/6_2_route_first.odb
+
+    # Antennas left by the detailed route: diodes, then a reroute of what
+    # changed, three rounds at most.
+    for {set round 1} {$round <= 3} {incr round} {
+        if {![check_antennas -report_file $reports/6_2_route_antennas_$round.txt]} {
+            break
+        }
+        repair_antennas $::env(DIODE_CELL) -iterations 1
+        global_connect
+        detailed_route \
+            -output_drc $reports/6_2_route_drc_$round.rpt \
+            -verbose 1
+    }
+    check_antennas -report_file $reports/6_2_route_antennas.txt
+    check_supplies
+    write_db $build_dir/6_2_route.odb
+
+    # Extraction drops the router's patches, so it follows the database.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $build_dir/objects/6_2_route.spef
+    read_spef $build_dir/objects/6_2_route.spef
+    report_route_timing 6_2_route
+}
