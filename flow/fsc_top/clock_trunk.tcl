@@ -155,9 +155,185 @@ proc iterm_center {iterm} {
 }
 
 # ============================================================================
+# Branch balance
+# ============================================================================
+# Flop clock pins reached from a net through buffers only, so a clock gate's
+# own branch stops at the next gate.
+proc branch_flops {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            set pin [sta_pin $iterm]
+            if {[get_property $pin is_register_clock]} {
+                lappend pins $pin
+                continue
+            }
+            set output [$inst getFirstOutput]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"
+                    && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+# Splits entries {x y item} in half across their longer side until each
+# group holds at most limit. Returns the groups.
+proc bisect_sinks {entries limit} {
+    if {[llength $entries] <= $limit} {
+        return [list $entries]
+    }
+    set xs [lmap entry $entries {lindex $entry 0}]
+    set ys [lmap entry $entries {lindex $entry 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [bisect_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc group_center {group} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+        set sum_x [expr {$sum_x + [lindex $entry 0]}]
+        set sum_y [expr {$sum_y + [lindex $entry 1]}]
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# A gated net's tree: its loads in groups of at most limit, each behind a
+# leaf buffer at the group's middle. More than one group takes a root
+# buffer at the gate, and more than limit groups a level between. Returns
+# the number of buffers.
+proc build_gated_tree {net limit root_master leaf_master prefix} {
+    set entries {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [iterm_center $iterm] x y
+        lappend entries [list $x $y $iterm]
+        $iterm disconnect
+    }
+    set groups [bisect_sinks $entries $limit]
+    set driver_net $net
+    set count 0
+    if {[llength $groups] > 1} {
+        lassign [iterm_center [$net getFirstOutput]] x y
+        set driver_net [place_clock_buffer ${prefix}_root $root_master $x $y $net]
+        incr count
+    }
+    set leaf_entries {}
+    foreach group $groups {
+        lappend leaf_entries [concat [group_center $group] [list $group]]
+    }
+    set branches [list [list $driver_net $leaf_entries]]
+    if {[llength $groups] > $limit} {
+        set branches {}
+        foreach part [bisect_sinks $leaf_entries $limit] {
+            lassign [group_center $part] x y
+            set middle_net [place_clock_buffer ${prefix}_middle_$count $root_master $x $y $driver_net]
+            incr count
+            lappend branches [list $middle_net $part]
+        }
+    }
+    foreach branch $branches {
+        lassign $branch branch_net part
+        foreach leaf $part {
+            lassign $leaf x y group
+            set leaf_net [place_clock_buffer ${prefix}_leaf_$count $leaf_master $x $y $branch_net]
+            incr count
+            foreach entry $group {
+                [lindex $entry 2] connect $leaf_net
+            }
+        }
+    }
+    return $count
+}
+
+# Mean late arrival in the slow scene over pins
+proc late_mean {pins} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin slow max]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Replaces the chain of count buffers ahead of one input pin, placed at the
+# pin's cell. Buffers are named prefix_1 .. prefix_count from the driver.
+proc set_input_chain {iterm master_name count prefix} {
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    set first [$block findInst ${prefix}_1]
+    if {$first ne "NULL"} {
+        set net [[$first findITerm A] getNet]
+        for {set index 1} {[set inst [$block findInst ${prefix}_$index]] ne "NULL"} {incr index} {
+            set output [[$inst findITerm X] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+    }
+    $iterm disconnect
+    lassign [iterm_center $iterm] x y
+    for {set index 1} {$index <= $count} {incr index} {
+        set net [place_clock_buffer ${prefix}_$index $master_name $x $y $net]
+    }
+    $iterm connect $net
+}
+
+# Every clock gate's branch is brought to target by a chain ahead of the
+# gate's clock pin. The first pass sizes the chains from first_delay and
+# stays short; later passes use the delay per buffer that the last pass
+# measured. Returns the number of buffers.
+proc balance_gates {gates master_name target first_delay} {
+    lassign [split $::env(CLOCK_GATE_PINS) :] gate_pin clock_pin gated_pin
+    set per_buffer $first_delay
+    foreach gate $gates {
+        set name [$gate getName]
+        dict set branches $name [branch_flops [[$gate findITerm $gated_pin] getNet]]
+        dict set counts   $name 0
+        dict set means    $name [late_mean [dict get $branches $name]]
+    }
+    foreach pass {1 2 3} {
+        set steps [dict create]
+        foreach gate $gates {
+            set name  [$gate getName]
+            set count [dict get $counts $name]
+            set miss  [expr {($target - [dict get $means $name]) / $per_buffer}]
+            set step  [expr {$pass == 1 ? int(floor($miss)) : int(round($miss))}]
+            if {$step == 0 || $count + $step < 0} continue
+            dict set steps  $name $step
+            dict set counts $name [expr {$count + $step}]
+            set_input_chain [$gate findITerm $clock_pin] $master_name [dict get $counts $name] \
+                clock_gate_delay_$name
+        }
+        if {![dict size $steps]} break
+
+        estimate_parasitics -placement
+        set moved 0.0
+        dict for {name step} $steps {
+            set old [dict get $means $name]
+            dict set means $name [late_mean [dict get $branches $name]]
+            set moved [expr {$moved + [dict get $means $name] - $old}]
+        }
+        set per_buffer [expr {max(0.02, $moved / [tcl::mathop::+ {*}[dict values $steps]])}]
+        utl::info FLW 148 [format "gate balance %d: %d chains changed, %d buffers, %.3f ns a buffer" \
+            $pass [dict size $steps] [tcl::mathop::+ {*}[dict values $counts]] $per_buffer]
+    }
+    return [tcl::mathop::+ {*}[dict values $counts]]
+}
+
+# ============================================================================
 # Leaf balance
 # ============================================================================
-# The tree builder balances the branches behind clock gates only coarsely.
 # Every leaf net that drives nothing but flop clock pins, and whose latest
 # flop in the slow scene lies at least one step before target, gets as many
 # buffers in series as whole steps fit between them. Returns the number of
@@ -230,6 +406,28 @@ proc balance_leaves {clock_name master_name target step prefix} {
     return $added
 }
 
+# Flops that the tree builder hung singly on a net between buffers arrive a
+# buffer early. Each flop whose late arrival in the slow scene lies at least
+# one step before target gets a chain of as many whole steps ahead of its
+# clock pin. Returns the number of buffers.
+proc balance_pins {clock_name master_name target step} {
+    sta::worst_slack_cmd max
+    set early {}
+    foreach pin [flop_clock_pins $clock_name] {
+        set count [expr {int(floor(($target - [clock_arrival $pin slow max]) / $step))}]
+        if {$count >= 1} {
+            lappend early [list [sta::sta_to_db_pin $pin] $count]
+        }
+    }
+    set added 0
+    foreach entry $early {
+        lassign $entry iterm count
+        set_input_chain $iterm $master_name $count clock_pin_delay_$added
+        incr added $count
+    }
+    return $added
+}
+
 # The tree builder's dummy loads: a cell whose output drives nothing
 proc dummy_load {iterm} {
     foreach output [[$iterm getInst] getITerms] {
@@ -291,20 +489,6 @@ proc split_clock_fanout {limit} {
         }
     }
     return $added
-}
-
-# Late arrival in the slow scene below which a fraction of the flops lies
-proc arrival_percentile {clock_name fraction} {
-    sta::worst_slack_cmd max
-    set arrivals {}
-    foreach pin [flop_clock_pins $clock_name] {
-        set arrival [clock_arrival $pin slow max]
-        if {$arrival ne ""} {
-            lappend arrivals $arrival
-        }
-    }
-    set arrivals [lsort -real $arrivals]
-    return [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]
 }
 
 # ============================================================================

@@ -127,49 +127,123 @@ utl::info FLW 143 [format "tap at %.1f %.1f um, %d trunk buffers" $tap_x $tap_y 
 # Tree below the tap
 # ============================================================================
 # The tree builder works only on the tap's net, host_clk's net and the
-# gated nets behind both, so the trunk stays as built. The Liberty fanout
-# limit of 8 binds the clock too, so leaf clusters hold 8 sinks at most.
+# gated nets behind host_clk, so the trunk stays as built. The Liberty
+# fanout limit of 8 binds the clock too, so leaf clusters hold 8 sinks at
+# most.
 detailed_placement
 set clock_nets [list [$tap_net getName] [[[$block findBTerm host_clk] getNet] getName]]
+set core_gated_nets {}
 lassign [split $::env(CLOCK_GATE_PINS) :] gate_pin clock_pin gated_pin
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
     set net [[$inst findITerm $gated_pin] getNet]
-    if {$net ne "NULL"} {
+    if {$net eq "NULL"} continue
+    if {[[$inst findITerm $clock_pin] getNet] eq $tap_net} {
+        lappend core_gated_nets $net
+    } else {
         lappend clock_nets [$net getName]
     }
 }
+
+# The tree below the tap spans about 1.1 x 1.6 mm. At the platform's 100 um
+# between buffers a free flop sat 13 sg13g2_buf_16 below the tap; 250 um
+# takes 8.
+set buffer_distance 250
 clock_tree_synthesis \
     -clk_nets                 $clock_nets \
     -root_buf                 $::env(CTS_ROOT_BUF) \
     -buf_list                 $::env(CTS_BUF_LIST) \
     -sink_clustering_enable \
     -sink_clustering_size     $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -distance_between_buffers $buffer_distance \
     -apply_ndr                none \
     -balance_levels \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The tree builder gives a gated net an H-tree with leaves of four flops
+# and a repeater every buffer distance, about one buffer for two or three
+# flops, and wraps it in dummy loads. Behind the core clock's gates the
+# flops are grouped by place instead: eight to a leaf buffer, with a root
+# buffer at the gate.
+set gated_buffers 0
+foreach net $core_gated_nets {
+    set gate [[$net getFirstOutput] getInst]
+    incr gated_buffers [build_gated_tree $net $::env(CTS_CLUSTER_SIZE) sg13g2_buf_16 sg13g2_buf_8 \
+        clock_gated_[$gate getName]]
+}
+utl::info FLW 167 "$gated_buffers buffers behind [llength $core_gated_nets] core clock gates"
 detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
-# Leaf balance
+# Branch balance
 # ============================================================================
-# Flops behind clock gates and those on the free tree arrive up to 0.7 ns
-# apart in the slow scene. Early leaf nets are delayed towards the arrival
-# that 99% of the flops reach; each later pass, with a finer step, mends
-# what the last pass's estimate of a buffer's delay left.
+# Below the tap the tree builder gives the free flops one tree and each
+# clock gate a tree of its own, which it does not balance against each
+# other. The branch that arrives latest in the slow scene sets the target:
+# the free tree gets trunk buffers at its root and every other gate a chain
+# ahead of its clock pin, so each branch costs a few buffers rather than one
+# chain a leaf. Leaf nets, and then single flops, still a step early get a
+# buffer each.
 set split [split_clock_fanout $::env(CTS_CLUSTER_SIZE)]
 utl::info FLW 147 "$split buffers split clock nets over the fanout limit"
 estimate_parasitics -placement
-set leaf_target [arrival_percentile core_clk 0.99]
-foreach pass {1 2 3} step {0.12 0.08 0.05} {
-    set added [balance_leaves core_clk sg13g2_buf_4 $leaf_target $step leaf_delay_$pass]
-    utl::info FLW 146 [format "leaf balance to %.3f ns at steps of %.2f ns: %d buffers" \
-        $leaf_target $step $added]
+
+set core_flops [dict create]
+foreach pin [flop_clock_pins core_clk] {
+    dict set core_flops [get_full_name $pin] 1
+}
+set core_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+    set flops [branch_flops [[$inst findITerm $gated_pin] getNet]]
+    if {![llength $flops] || ![dict exists $core_flops [get_full_name [lindex $flops 0]]]} continue
+    lappend core_gates $inst
+    dict set gate_means [$inst getName] [late_mean $flops]
+}
+
+# The free tree's root is the buffer on the tap net with the most flops
+# behind it.
+set free_root ""
+set free_flops {}
+foreach iterm [$tap_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set flops [branch_flops [[[$iterm getInst] getFirstOutput] getNet]]
+    if {[llength $flops] > [llength $free_flops]} {
+        set free_root [$iterm getInst]
+        set free_flops $flops
+    }
+}
+if {$free_root eq ""} {
+    utl::error FLW 164 "no free tree root on [$tap_net getName]"
+}
+set branch_target [tcl::mathfunc::max [late_mean $free_flops] {*}[dict values $gate_means]]
+utl::info FLW 146 [format "branch target %.3f ns: free tree %.3f ns, %d gates %.3f to %.3f ns" \
+    $branch_target [late_mean $free_flops] [llength $core_gates] \
+    [tcl::mathfunc::min {*}[dict values $gate_means]] [tcl::mathfunc::max {*}[dict values $gate_means]]]
+
+set free_head $free_root
+for {set round 1} {$round <= 10} {incr round} {
+    set free_mean [late_mean $free_flops]
+    if {$round > 1} {
+        set per_buffer [expr {max(0.02, $free_mean - $last_mean)}]
+    } else {
+        set per_buffer 0.12
+    }
+    if {$free_mean >= $branch_target - $per_buffer / 2.0} break
+    set free_head [delay_branch clock_free_delay_$round $trunk_cell $free_head]
+    set last_mean $free_mean
     estimate_parasitics -placement
 }
+utl::info FLW 165 [format "free tree %.3f ns after %d buffers" $free_mean [expr {$round - 1}]]
+
+set gate_buffers [balance_gates $core_gates sg13g2_buf_4 $branch_target 0.12]
+set leaf_buffers [balance_leaves core_clk sg13g2_buf_4 $branch_target 0.12 leaf_delay_1]
+estimate_parasitics -placement
+set pin_buffers [balance_pins core_clk sg13g2_buf_4 $branch_target 0.12]
+estimate_parasitics -placement
+utl::info FLW 166 "$gate_buffers buffers ahead of clock gates, $leaf_buffers on leaf nets, $pin_buffers at flops"
 
 # ============================================================================
 # SRAM branches
