@@ -75,6 +75,26 @@ set_routing_layers -clock Metal4-$::env(MAX_ROUTING_LAYER)
 
 if {$step eq "global"} {
     # ========================================================================
+    # Metal4 over the SRAMs
+    # ========================================================================
+    # An SRAM's Metal4 holds its upright supply pins and obstructions with
+    # gaps between them, which the routers take for free tracks. Signals
+    # crossing u_work1 towards u_ref were routed there and left over 700
+    # shorts and spacing faults against VDD and VSS that the detailed router
+    # did not clear. Metal4 is blocked over every SRAM; signals cross them
+    # on Metal5 and TopMetal1.
+    set metal4 [[ord::get_db_tech] findLayer Metal4]
+    set blocked 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] eq "fsc_antenna"} continue
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr blocked
+    }
+    utl::info FLW 154 "Metal4 blocked over $blocked SRAMs"
+
+    # ========================================================================
     # Partition pins on the south edge
     # ========================================================================
     # A net that reaches pins on the south edges of several partitions (the
@@ -176,10 +196,12 @@ if {$step eq "global"} {
     # route's longer wires.
     repair_stage 0.08
 
-    global_route -start_incremental
+    # The repaired design is routed again in full: an incremental route
+    # that ends with a GCell over stops the stage, and with congestion
+    # allowed it leaves no routes for the parasitic estimate.
     detailed_placement
     file delete -force $reports/6_1_grt_congestion_repair.rpt
-    global_route -end_incremental \
+    global_route -congestion_iterations 50 -allow_congestion \
         -congestion_report_file $reports/6_1_grt_congestion_repair.rpt
     check_overflow $reports/6_1_grt_congestion_repair.rpt
 
@@ -193,6 +215,14 @@ if {$step eq "global"} {
     global_connect
     check_antennas -report_file $reports/6_1_grt_antennas.txt
 
+    # After the diodes, with congestion allowed, the router keeps no routes
+    # for the parasitic estimate (EST-0005), so the design with its diodes
+    # is routed once more; the detailed router follows these guides.
+    file delete -force $reports/6_1_grt_congestion_final.rpt
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file $reports/6_1_grt_congestion_final.rpt
+    check_overflow $reports/6_1_grt_congestion_final.rpt
+    check_antennas -report_file $reports/6_1_grt_antennas_final.txt
     estimate_parasitics -global_routing
     report_route_timing 6_1_grt
     report_design_area
