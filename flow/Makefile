@@ -23,7 +23,7 @@ ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: FORCE platform
 .PHONY: antenna-synth antenna-floorplan antenna-pdn antenna-place antenna-cts antenna-grt antenna-route antenna-final antenna-views
 .PHONY: antenna-scan-sim antenna-check ci-antenna
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-scan-sim
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-scan-sim
 
 # ============================================================================
 # Platform
@@ -184,6 +184,7 @@ top-place:     $(TOP)/4_place.odb
 top-cts:       $(TOP)/5_cts.odb
 top-grt:       $(TOP)/6_1_grt.odb
 top-route:     $(TOP)/6_2_route.odb
+top-eco:       $(TOP)/6_3_eco.odb
 top-final:     $(TOP)/6_final.gds
 
 $(TOP)/synth.hash: $(PLATFORM_DONE) FORCE
@@ -281,3 +282,12 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/partition_gds.hash $(ROOT)/flow/fs
 top-scan-sim: $(TOP)/6_final.odb
 	python3 $(ROOT)/tests/scan/run_top_scan_sim.py
 	python3 $(ROOT)/tests/scan/run_top_scan_sim.py --cut
+
+# Timing and electrical ECO on the routed database
+# Not yet part of the chain to the final database: its result is judged
+# before finish.tcl reads it.
+$(TOP)/eco.hash: $(TOP)/6_2_route.odb FORCE
+	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/eco.tcl $(TOP_REPAIR) $(TOP_STAGE)
+
+$(TOP)/6_3_eco.odb: $(TOP)/eco.hash
+	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_top/eco.tcl RUN_LOG_NAME_STEM=6_3_eco
