@@ -10,12 +10,10 @@ Badile-FSC Design Review
 1 Findings
 ==========
 
-The architecture was reviewed before design work by reviewers who had no part
-in it and were given only the customer's requirements and the architecture.
-They worked concrete cases through it step by step, recomputed its budgets,
-and reported only faults that a failing case shows. Every finding has been
-fixed in this specification, and each one names the testbench run or flow
-run that covers it.
+The findings below are faults of the architecture that a concrete failing
+case shows, found before design work. Every finding has been fixed in this
+specification, and each one names the testbench run or flow run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +148,8 @@ run that covers it.
 2 Second Review
 ===============
 
-The corrected architecture was reviewed again in the same way, and the three
-cases below were found and fixed.
+The corrected architecture was checked again against concrete cases, and
+the three cases below were found and fixed.
 
 .. list-table::
    :header-rows: 1

@@ -6,10 +6,15 @@ include  = "signoff/fsc_top.limits.toml"
 design   = "designs/fsc_top.json"
 patience = 4
 
+# The build folder can be set on the command line (-D top=FOLDER), so that
+# a copy of one run is judged while the flow goes on.
+[vars]
+top = "build/fsc_top"
+
 [files]
-synth = "build/fsc_top/1_synth.v"
-odb   = "build/fsc_top/6_final.odb"
-gds   = "build/fsc_top/6_final.gds"
+synth = "$top/1_synth.v"
+odb   = "$top/6_final.odb"
+gds   = "$top/6_final.gds"
 
 [[mode]]
 name = "func"
