@@ -269,7 +269,7 @@ $(TOP)/partition_gds.hash: FORCE
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/partition_gds.hash $(ROOT)/flow/fsc_top/merge_partition.py
 	rm -f $(TOP)/6_1_merged.gds
 	lefs="$$($(TOP_MAKE) print-ADDITIONAL_LEFS | sed -n 's/^ADDITIONAL_LEFS: //p')"; \
-	empty="$$($(TOP_MAKE) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')"; \
+	empty="$$($(TOP_MAKE) print-GDS_ALLOW_EMPTY | sed -n -e 's/\\d/[0-9]/g' -e 's/^GDS_ALLOW_EMPTY: //p')"; \
 	$(TOP_MAKE) do-gds ADDITIONAL_LEFS="$$lefs $(ANT)/views/fsc_antenna.lef" \
 	    GDS_ALLOW_EMPTY="$$empty|fsc_antenna"
 	klayout -b -r $(ROOT)/flow/fsc_top/merge_partition.py \

@@ -7,8 +7,7 @@
 #
 # The top's stream holds an empty fsc_antenna cell. The partition's own GDS
 # is read beside it, and cells that both streams hold (standard cells, SRAMs,
-# vias) are taken once, from the top's stream. A shared cell whose contents
-# differ between the two streams stops the merge.
+# vias) are taken once, from the top's stream.
 
 import sys
 
@@ -48,22 +47,34 @@ def main():
         return 1
     placeholder.name = PARTITION + "_placeholder"
 
-    # The partition's own stream, for comparison
+    # The partition's own stream. The kit's SRAM streams name the same
+    # sub-cells differently, so a cell that both streams hold with other
+    # contents (the 2P SRAMs' bit-cell kit) is renamed in the partition's
+    # copy, children first, and both versions are kept.
     partition_layout = pya.Layout()
     partition_layout.read(partition_gds)  # noqa: F821
     shared = []
-    for cell in partition_layout.each_cell():
+    renamed = []
+    for index in partition_layout.each_cell_bottom_up():
+        cell = partition_layout.cell(index)
         existing = top_layout.cell(cell.name)
-        if existing is not None and cell.name != PARTITION:
+        if existing is None or cell.name == PARTITION:
+            continue
+        if signature(partition_layout, cell) == signature(top_layout, existing):
             shared.append(cell.name)
-            if signature(partition_layout, cell) != signature(top_layout, existing):
-                print(f"[ERROR] cell {cell.name} differs between the two streams")
+        else:
+            renamed.append(cell.name)
+            cell.name = cell.name + "_" + PARTITION
+            if top_layout.cell(cell.name) is not None:
+                print(f"[ERROR] renamed cell {cell.name} is already in {top_gds}")  # noqa: F821
                 return 1
+    partition_copy = out_gds + ".partition.gds"  # noqa: F821
+    partition_layout.write(partition_copy)
 
     # Read the partition, keeping the top's copy of every shared cell
     options = pya.LoadLayoutOptions()
     options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
-    top_layout.read(partition_gds, options)  # noqa: F821
+    top_layout.read(partition_copy, options)
     partition = top_layout.cell(PARTITION)
     if partition is None or partition.is_empty():
         print(f"[ERROR] {PARTITION} was not read from {partition_gds}")  # noqa: F821
@@ -87,7 +98,8 @@ def main():
         return 1
 
     top_layout.write(out_gds)  # noqa: F821
-    print(f"[INFO] {replaced} partition instances merged, {len(shared)} cells shared")
+    print(f"[INFO] {replaced} partition instances merged, {len(shared)} cells shared, "
+          f"{len(renamed)} renamed in the partition's copy")
     return 0
 
 
