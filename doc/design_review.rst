@@ -192,3 +192,50 @@ the three cases below were found and fixed.
        lost_beats. A lost-beats report is sent before data resumes. Report
        requests merge, and the estimator never waits.
      - backpressure
+
+3 Results of the First Full Pass
+================================
+
+The findings whose cover is the first clock trees and routing were judged
+on run 8 (``runs/index.rst``), the top's first routed layout, and on the
+signed-off partition of run 7. The table gives the result of each one.
+Figures from the flow's own extraction with typical rules are estimates
+until the flat timing of both levels has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Id
+     - Result
+     - Status
+   * - DR-9
+     - The partition's clock and reset pins are on its south edge at
+       mid-length and its sample pins below y = 150 um (floorplan check in
+       CI). At the top, those pins became reachable only once the
+       partition's abstract no longer blocked the 0.63 um of grid beyond its
+       edge; the top then routed to every partition pin.
+     - met
+   * - DR-10
+     - The trunk of ``sg13g2_buf_16`` is built by script, 18 buffers and 5
+       more that balance the partitions, and the tree builder works only
+       below the top's tap. Mean insertion to the top's flops is 2.59 ns at
+       the slow corner (estimate), and the partitions' flops sit about
+       2.77 ns behind the clock pin (pin arrival plus the view's 1.48 ns).
+     - met at the flow's estimate; flat figures open
+   * - DR-11
+     - Every SRAM clock pin is fed ahead of the top's flops, by 0.64 to
+       0.78 ns at the slow corner and 0.32 to 0.40 ns at the fast corner
+       (estimate). The partition's SRAMs meet hold at sign-off (run 7).
+     - met at the partition; top as run 8 gives
+   * - DR-12
+     - The top holds 36,998 cells after routing (944 antenna diodes and
+       1,561 tie cells among them) against about 20,000 budgeted, because
+       the FFT engine is about twice its planned size.
+     - not met
+   * - DR-13
+     - The work banks' channel is 170 um. Its first detailed route stalled
+       at about 720 faults over ``u_work1``, where signals took the gaps
+       between the SRAM's Metal4 supply pins for free tracks. With Metal4
+       blocked over every SRAM the top routed with no fault.
+     - met

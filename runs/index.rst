@@ -6,8 +6,8 @@ Run record
 ======
 
 Each run below was made from the committed sources at the commit it names,
-with the flow's thread count pinned (8 threads for the partition, 6 for the
-top). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the
+with the flow's thread count pinned (8 threads for the partition and for
+run 8, 6 for the top's placement runs 3 and 4). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the
 specification's uncertainty and scan flops in. Before the clock tree the
 clocks are ideal and wires are placement estimates, so every placed figure
 is an estimate. The top's figures use the partition's views written from its
@@ -25,10 +25,12 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 5      fsc_antenna  sign-off     +1.35        0.00      +0.04      0           0          16,093      `03_antenna_route.rst`_
 6      fsc_antenna  sign-off     +1.35        0.00      +0.04      0           0          16,093      `04_antenna_signoff.rst`_
 7      fsc_antenna  sign-off     +1.35        0.00      +0.04      0           0          16,093      `05_antenna_pass.rst`_
+8      fsc_top      sign-off     -2.01        -30.22    -0.049     3           0          36,998      `09_top_route.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
-the partitions. Hold at the partition is before the clock tree, where every
+the partitions. Run 8's overflow is that of the top's first global route,
+which the detailed route cleared. Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
 database.
@@ -38,6 +40,7 @@ database.
 .. _03_antenna_route.rst: 03_antenna_route.rst
 .. _04_antenna_signoff.rst: 04_antenna_signoff.rst
 .. _05_antenna_pass.rst: 05_antenna_pass.rst
+.. _09_top_route.rst: 09_top_route.rst
 
 The RC correlation and stage-margin figures of the signed-off partition are
 in `08_correlation.rst`_.
@@ -51,5 +54,6 @@ The placed partition (SRAMs along the north edge, pins on the west, east and
 south edges) is ``fsc_antenna_place.png``, and the placed top (four partitions
 along the west side, SRAM pairs against the east edge) is
 ``fsc_top_place.png``; the routed partition of run 5 is
-``fsc_antenna_final.png``. They are drawn from the databases of runs 2, 4 and 5
+``fsc_antenna_final.png``, and the routed top of run 8 is
+``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 8
 by ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

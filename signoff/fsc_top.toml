@@ -52,6 +52,30 @@ from   = ["core_rst_n", "host_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so in shift each reset pin reaches its domain's registers directly"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_fifo.acknowledge", "u_config_fifo.publish_gray", "u_config_fifo.read_gray", "u_config_fifo.request"]
+modes  = ["func"]
+reason = "the configuration FIFO's Gray pointers and its drop-count request and acknowledge, each into a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.u_core_reset_sync.synchronized", "u_reset.u_host_reset_sync.synchronized"]
+modes  = ["func"]
+reason = "each domain's synchronized reset reaches the other domain only through a sync_2ff, as a synchronous clear"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_fifo.memory", "u_config_fifo.last_flags"]
+modes  = ["func"]
+reason = "FIFO words and their last flags are read only once the synchronized publish pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_fifo.held_counts"]
+modes  = ["func"]
+reason = "drop counts are held on the host side until the core, after the synchronized request, has taken them"
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -149,3 +173,8 @@ sources.VSS = [
     ["TopMetal2", 1.00, 26.40],
     ["TopMetal2", 3439.00, 26.40],
 ]
+
+[[allow]]
+what   = "constant_output"
+names  = ["sym_tkeep*"]
+reason = "every symbol beat carries all eight bytes, so sym_tkeep is held high as the output chapter states"

@@ -72,6 +72,14 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_stage 0.03
+
+# Resized cells grow in place, so they are freed for legalization too.
+foreach inst $locked {
+    set name [$inst getName]
+    if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -102,6 +110,22 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set changed [$net getName] $net
         }
+    }
+}
+# The detailed router cannot read back its own off-grid access to macro
+# and die pins (DRT-1010, non-orthogonal wire), so those nets are routed
+# again too.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set edge [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set edge 1
+            break
+        }
+    }
+    if {$edge} {
+        dict set changed [$net getName] $net
     }
 }
 set rerouted 0
