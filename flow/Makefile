@@ -177,6 +177,7 @@ TOP_STAGE  := $(TOP_COMMON) $(ROOT)/constraints/fsc_top.sdc $(ROOT)/scripts/flow
               $(ROOT)/flow/fsc_top/load.tcl
 TOP_CLOCK  := $(ROOT)/flow/fsc_top/clock_trunk.tcl
 TOP_REPAIR := $(ROOT)/flow/fsc_top/repair.tcl
+TOP_ROUTE  := $(ROOT)/flow/fsc_top/route.tcl $(ROOT)/flow/fsc_top/route_common.tcl
 
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -240,14 +241,14 @@ $(TOP)/5_cts.odb: $(TOP)/cts.hash
 
 # Global route, repair and antenna diodes
 $(TOP)/grt.hash: $(TOP)/5_cts.odb FORCE
-	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/route.tcl $(TOP_REPAIR) $(TOP_STAGE)
+	@$(STAMP) $@ $< $(TOP_ROUTE) $(TOP_REPAIR) $(TOP_STAGE)
 
 $(TOP)/6_1_grt.odb: $(TOP)/grt.hash
 	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_top/route.tcl RUN_LOG_NAME_STEM=6_1_grt ROUTE_STEP=global
 
 # Detailed route
 $(TOP)/route.hash: $(TOP)/6_1_grt.odb FORCE
-	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/route.tcl $(TOP_STAGE)
+	@$(STAMP) $@ $< $(TOP_ROUTE) $(TOP_REPAIR) $(TOP_STAGE)
 
 $(TOP)/6_2_route.odb: $(TOP)/route.hash
 	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_top/route.tcl RUN_LOG_NAME_STEM=6_2_route ROUTE_STEP=detailed
@@ -287,7 +288,7 @@ top-scan-sim: $(TOP)/6_final.odb
 # Not yet part of the chain to the final database: its result is judged
 # before finish.tcl reads it.
 $(TOP)/eco.hash: $(TOP)/6_2_route.odb FORCE
-	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/eco.tcl $(TOP_REPAIR) $(TOP_STAGE)
+	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/eco.tcl $(ROOT)/flow/fsc_top/route_common.tcl $(TOP_REPAIR) $(TOP_STAGE)
 
 $(TOP)/6_3_eco.odb: $(TOP)/eco.hash
 	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_top/eco.tcl RUN_LOG_NAME_STEM=6_3_eco

@@ -9,13 +9,11 @@ set stage_input $build_dir/6_2_route.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] route_common.tcl]
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-proc eco_summary {stem} {
-    set summary $::env(BUILD_DIR)/reports/${stem}_summary.txt
-    tee -file $summary          {report_worst_slack -max}
     tee -file $summary -append  {report_tns -max}
     tee -file $summary -append  {report_worst_slack -min}
     tee -file $summary -append  {report_tns -min}
@@ -41,7 +39,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/objects/6_3_eco_before.spef
 read_spef  $build_dir/objects/6_3_eco_before.spef
-eco_summary 6_3_eco_before
+report_stage_timing 6_3_eco_before
 
 # ============================================================================
 # State before the edits
@@ -128,15 +126,13 @@ foreach net [$block getNets] {
         dict set changed [$net getName] $net
     }
 }
-set rerouted 0
 foreach net [dict values $changed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    incr rerouted
 }
-utl::info FLW 170 "$rerouted nets to route again"
+utl::info FLW 170 "[dict size $changed] nets to route again"
 
 global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
 global_connect
@@ -147,17 +143,7 @@ global_connect
 detailed_route \
     -output_drc $reports/6_3_eco_drc.rpt \
     -verbose 1
-for {set round 1} {$round <= 3} {incr round} {
-    if {![check_antennas -report_file $reports/6_3_eco_antennas_$round.txt]} {
-        break
-    }
-    repair_antennas $::env(DIODE_CELL) -iterations 1
-    global_connect
-    detailed_route \
-        -output_drc $reports/6_3_eco_drc_$round.rpt \
-        -verbose 1
-}
-check_antennas -report_file $reports/6_3_eco_antennas.txt
+repair_route_antennas 6_3_eco
 check_supplies
 write_db $build_dir/6_3_eco.odb
 
@@ -167,4 +153,4 @@ write_db $build_dir/6_3_eco.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/objects/6_3_eco.spef
 read_spef  $build_dir/objects/6_3_eco.spef
-eco_summary 6_3_eco
+report_stage_timing 6_3_eco

@@ -19,6 +19,7 @@ if {$step eq "global"} {
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] route_common.tcl]
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
@@ -46,21 +47,6 @@ proc check_overflow {report} {
 
 proc sta_pin_of {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-# Timing summary of one step, kept in reports/ and in the log
-proc report_route_timing {stem} {
-    set reports $::env(BUILD_DIR)/reports
-    set summary $reports/${stem}_summary.txt
-    tee -file $summary          {report_worst_slack -max}
-    tee -file $summary -append  {report_tns -max}
-    tee -file $summary -append  {report_worst_slack -min}
-    tee -file $summary -append  {report_tns -min}
-    tee -file $summary -append  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-        -fields {slew cap fanout} -digits 3 > $reports/${stem}_paths.txt
-    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-        -fields {slew cap fanout} -digits 3 > $reports/${stem}_hold_paths.txt
 }
 
 # Signals on Metal2 to TopMetal1 with the platform's capacity adjustment,
@@ -187,7 +173,7 @@ if {$step eq "global"} {
         -congestion_report_file $reports/6_1_grt_congestion.rpt
     check_overflow $reports/6_1_grt_congestion.rpt
     estimate_parasitics -global_routing
-    report_route_timing 6_1_grt_before_repair
+    report_stage_timing 6_1_grt_before_repair
 
     # ========================================================================
     # Repair on global-route parasitics
@@ -224,7 +210,7 @@ if {$step eq "global"} {
     check_overflow $reports/6_1_grt_congestion_final.rpt
     check_antennas -report_file $reports/6_1_grt_antennas_final.txt
     estimate_parasitics -global_routing
-    report_route_timing 6_1_grt
+    report_stage_timing 6_1_grt
     report_design_area
 
     check_supplies
@@ -239,20 +225,7 @@ if {$step eq "global"} {
         -drc_report_iter_step 5 \
         -verbose 1
     write_db $build_dir/6_2_route_first.odb
-
-    # Antennas left by the detailed route: diodes, then a reroute of what
-    # changed, three rounds at most.
-    for {set round 1} {$round <= 3} {incr round} {
-        if {![check_antennas -report_file $reports/6_2_route_antennas_$round.txt]} {
-            break
-        }
-        repair_antennas $::env(DIODE_CELL) -iterations 1
-        global_connect
-        detailed_route \
-            -output_drc $reports/6_2_route_drc_$round.rpt \
-            -verbose 1
-    }
-    check_antennas -report_file $reports/6_2_route_antennas.txt
+    repair_route_antennas 6_2_route
     check_supplies
     write_db $build_dir/6_2_route.odb
 
@@ -261,5 +234,5 @@ if {$step eq "global"} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $build_dir/objects/6_2_route.spef
     read_spef $build_dir/objects/6_2_route.spef
-    report_route_timing 6_2_route
+    report_stage_timing 6_2_route
 }

@@ -45,7 +45,7 @@ own extraction (typical rules) are estimates.
 | Skew over flops, both levels | 0.7 ns | 0.517 ns slow, 0.280 ns fast (flat) | run 8 |
 | Insertion delay to flops and SRAMs | 5.1 ns | 3.06 ns slow at most (flat) | run 8 |
 | Static IR drop | 2% top, 1% partition | top 0.21% (VDD), 0.20% (VSS); partition 0.057% | runs 8, 7 |
-| Throughput | 100% | 100% | bench `test=workload` |
+| Throughput | 100% | 100% | bench `test=workload`, run 8 |
 | Pin-to-sum latency | at most 14 + D cycles | 12 cycles at D = 0 | bench `test=workload` |
 | Estimation iteration | at most 10,240 cycles | 8,004 cycles | bench `test=workload` |
 | Partition cells (TAPS = 4) | about 15,000 | 16,093 at sign-off | run 7 |
@@ -53,8 +53,8 @@ own extraction (typical rules) are estimates.
 | Top cells | about 17,000 | 37,062 synthesised, 36,998 routed (944 diodes, 1,561 ties) | run 8 |
 | Scan shift, every chain | flushed on final netlists | 8 top chains and 4 per partition pass; a cut link fails | run 8 |
 | RC correlation, stage margins | within 5%, within 0.15 ns | partition misses RC; margins hold | `runs/08_correlation.rst` |
-| Coverage (CI) | 90% lines and branches | top 96.5% / 95.5%, partition 93.9% / 90.6% | CI |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | CI |
+| Coverage (CI) | 90% lines and branches | top 96.5% / 95.5%, partition 93.9% / 90.6% | CI since commit 8490dbe, passing at 06da274 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | commit 85b66a8, passing in CI at 06da274 and in run 8 |
 
 `TAPS` is 4. A first Yosys synthesis of the partition counted 8,507, 12,903
 and 14,425 cells at 2, 4 and 6 taps; at 4 taps the placed partition holds
