@@ -126,8 +126,11 @@ set_input_delay  {*}$host_outside -min 0.0                 $scan_controls -add_d
 # ============================================================================
 # core_rst_n and host_rst_n are asynchronous pins. Each asserts the reset
 # synchronizers of both domains at once, and its release is retimed there,
-# so the pin is bounded to one core_clk period instead of timed to a clock.
-set_max_delay 8.70 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
+# so the pin is bounded to one core_clk period of the mode instead of timed
+# to a clock. In mode shift the synchronizers are bypassed under scan_mode
+# and the pins reach every flop's reset through both levels' reset trees;
+# the tester holds them steady through the shift, whose period bounds them.
+set_max_delay $core_period($mode) -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
 # The release is retimed by the synchronizers, so no removal check applies.
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
 

@@ -174,7 +174,7 @@ TOP_RUN     = $(TOP_MAKE) run
 TOP_SYNTH   = $(TOP)/orfs/results/ihp-sg13g2/fsc_top/base
 TOP_COMMON := $(TOP_CONFIG) $(PLATFORM_HASH)
 TOP_STAGE  := $(TOP_COMMON) $(ROOT)/constraints/fsc_top.sdc $(ROOT)/scripts/flow_common.tcl \
-              $(ROOT)/flow/fsc_top/load.tcl
+              $(ROOT)/flow/fsc_top/load.tcl $(ROOT)/flow/fsc_top/set_rc.tcl
 TOP_CLOCK  := $(ROOT)/flow/fsc_top/clock_trunk.tcl
 TOP_REPAIR := $(ROOT)/flow/fsc_top/repair.tcl
 TOP_ROUTE  := $(ROOT)/flow/fsc_top/route.tcl $(ROOT)/flow/fsc_top/route_common.tcl
@@ -254,7 +254,7 @@ $(TOP)/6_2_route.odb: $(TOP)/route.hash
 	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_top/route.tcl RUN_LOG_NAME_STEM=6_2_route ROUTE_STEP=detailed
 
 # Fill, final database, netlist and clock report
-$(TOP)/final.hash: $(TOP)/6_2_route.odb FORCE
+$(TOP)/final.hash: $(TOP)/6_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/finish.tcl $(TOP_CLOCK) $(TOP_STAGE)
 
 $(TOP)/6_final.odb: $(TOP)/final.hash
@@ -285,8 +285,8 @@ top-scan-sim: $(TOP)/6_final.odb
 	python3 $(ROOT)/tests/scan/run_top_scan_sim.py --cut
 
 # Timing and electrical ECO on the routed database
-# Not yet part of the chain to the final database: its result is judged
-# before finish.tcl reads it.
+# It repairs on the routed design's extracted parasitics and routes the
+# result again; finish.tcl reads its database.
 $(TOP)/eco.hash: $(TOP)/6_2_route.odb FORCE
 	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/eco.tcl $(ROOT)/flow/fsc_top/route_common.tcl $(TOP_REPAIR) $(TOP_STAGE)
 

@@ -77,10 +77,10 @@ modes  = ["func"]
 reason = "drop counts are held on the host side until the core, after the synchronized request, has taken them"
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_ant*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after synthesis; the RTL declares the ports only"
+reason = "scan chains are stitched after synthesis; the RTL declares the ports only and ties the partitions' scan_in pins low, which the top's chains drive in the layout and which act only with scan_en high"
 
 # Grid feed points: both ends of every TopMetal2 strap on the die's west and
 # east edges, as pdn.tcl lists them in reports/feed_points.txt

@@ -61,8 +61,12 @@ export PARTITION_SCAN_CHAINS = $(PARTITION_BUILD)/reports/4_place_scan_chains.tx
 # Synthesis
 # ============================================================================
 export SYNTH_SCRIPT            = $(PROJECT_ROOT)/flow/synth/synth.tcl
+# ABC's area script, as at the partition, where it mapped for delay too
+# with far fewer buffers. With the speed script the top's run 8 synthesised
+# to 37,062 cells, 9,766 of them buffers, and missed setup in the FFT
+# engine by 2.0 ns.
 export ABC_CLOCK_PERIOD_IN_PS  = 8700
-export ABC_AREA                = 0
+export ABC_AREA                = 1
 export SYNTH_HIERARCHICAL      = 0
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export REMOVE_ABC_BUFFERS      = 1
@@ -78,6 +82,27 @@ export SUPPLY_PIN_LAYER  = $(TOP_SUPPLY_LAYER)
 # Placement
 # ============================================================================
 export PLACE_DENSITY = 0.55
+
+# ============================================================================
+# Estimates and repair
+# ============================================================================
+# The top's own wire and via parasitics (set_rc.tcl), sourced after the
+# platform's. The flow's repair also keeps data nets to 1.0 ns of slew and
+# 0.2 pF of load, tighter than the library's 2.51 ns and 0.3 pF that
+# sign-off judges: on run 8 the FFT engine's nets of 0.25 to 0.49 pF at
+# slews of 1.5 to 3.6 ns cost 1.3 to 2.0 ns a stage on the failing paths.
+# These limits are the flow's only; the SDC that sign-off reads has none.
+export TOP_RC_TCL             = $(PROJECT_ROOT)/flow/fsc_top/set_rc.tcl
+export FLOW_MAX_TRANSITION    = 1.0
+export FLOW_MAX_CAPACITANCE   = 0.2
+
+# The delay cell that mends the hold endpoints that repair leaves
+export HOLD_MEND_CELL         = sg13g2_dlygate4sd1_1
+
+# The ECO gives clock sinks this far from their driver (um) a buffer
+export CLOCK_SINK_REACH       = 150
+export CLOCK_SINK_BUFFER      = sg13g2_buf_8
+export CLOCK_SINK_BUFFER_OUT  = X
 
 # ============================================================================
 # Run

@@ -14,24 +14,6 @@ set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-    tee -file $summary -append  {report_tns -max}
-    tee -file $summary -append  {report_worst_slack -min}
-    tee -file $summary -append  {report_tns -min}
-    tee -file $summary -append  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-}
-
-# Each net's pins, as a sorted list
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
 # ============================================================================
 # Extracted parasitics
 # ============================================================================
@@ -44,11 +26,6 @@ report_stage_timing 6_3_eco_before
 # ============================================================================
 # State before the edits
 # ============================================================================
-set before_nets [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before_nets [$net getName] [net_signature $net]
-}
 set before_insts [dict create]
 foreach inst [$block getInsts] {
     dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -61,6 +38,47 @@ foreach inst [$block getInsts] {
 # stand over the fanout limit of 8; repair_design splits them. Setup and
 # hold are repaired as in the routing stage. Cells already placed are
 # locked, so that only new and resized cells move in legalization.
+#
+# Clock sinks far from their net's driver come first. On run 8 two flops sat
+# 350 um from the level-6 buffer that clocked them, beside four leaf
+# buffers, and sign-off read 179 ps of clock slew there at the typical
+# corner (limit 150). Every flop or clock gate more than
+# CLOCK_SINK_REACH um from its clock driver gets a buffer of its own,
+# shared by the far sinks of the same net, at their centre.
+proc isolate_far_clock_sinks {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inserted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {_(buf|inv)_} [$master getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
+                lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        if {[llength $far] == 0} continue
+        set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
+        set name clock_far_$inserted
+        insert_buffer -buffer_cell $::env(CLOCK_SINK_BUFFER) -load_pins $far -location $location \
+            -buffer_name $name -net_name $name
+        [[[$block findInst $name] findITerm $::env(CLOCK_SINK_BUFFER_OUT)] getNet] setSigType CLOCK
+        incr inserted
+    }
+    utl::info FLW 172 "$inserted clock buffers for sinks over $reach um from their driver"
+}
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -68,8 +86,8 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-global_route -start_incremental
-repair_stage 0.03
+isolate_far_clock_sinks $::env(CLOCK_SINK_REACH)
+repair_stage 0.05
 
 # Resized cells grow in place, so they are freed for legalization too.
 foreach inst $locked {
@@ -86,62 +104,48 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# ============================================================================
-# Wires of changed nets
-# ============================================================================
-# The detailed router keeps existing wires, so every net whose pins
-# changed, or that reaches a new, resized or moved cell, loses its wiring.
-set changed [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
-        dict set changed $name $net
-    }
-}
+set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
+    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne $now} {
+        incr moved
     }
 }
-# The detailed router cannot read back its own off-grid access to macro
-# and die pins (DRT-1010, non-orthogonal wire), so those nets are routed
-# again too.
+utl::info FLW 171 "$moved cells new, resized or moved by the edits"
+
+# ============================================================================
+# Route again
+# ============================================================================
+# Routing only the changed nets on top of the old wires failed twice on
+# run 8: the detailed router could not read back its own off-grid access to
+# macro and die pins (DRT-1010, non-orthogonal wire), and with those nets'
+# wires removed as well, it had no guides for them and ended at 426,707
+# faults. Every signal wire is therefore removed, and the placed design is
+# routed again as the routing stage does it: a global route with the same
+# layers and overflow check, then the detailed route and its antenna rounds.
+set removed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set edge [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set edge 1
-            break
-        }
-    }
-    if {$edge} {
-        dict set changed [$net getName] $net
-    }
-}
-foreach net [dict values $changed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr removed
     }
 }
-utl::info FLW 170 "[dict size $changed] nets to route again"
+utl::info FLW 170 "$removed signal wires removed"
 
-global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
+set_route_layers
+file delete -force $reports/6_3_eco_congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $reports/6_3_eco_congestion.rpt
+check_overflow $reports/6_3_eco_congestion.rpt
 global_connect
+check_antennas -report_file $reports/6_3_eco_grt_antennas.txt
 
-# ============================================================================
-# Detailed route
-# ============================================================================
 detailed_route \
     -output_drc $reports/6_3_eco_drc.rpt \
+    -drc_report_iter_step 5 \
     -verbose 1
 repair_route_antennas 6_3_eco
 check_supplies

@@ -5,7 +5,7 @@
 
 set build_dir   $::env(BUILD_DIR)
 set reports     $build_dir/reports
-set stage_input $build_dir/6_2_route.odb
+set stage_input $build_dir/6_3_eco.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]

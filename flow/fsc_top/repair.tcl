@@ -31,6 +31,34 @@ proc upsize_gating_paths {} {
     return $replaced
 }
 
+# repair_timing -hold leaves a few endpoints short of the margin (RSZ-0064):
+# on run 8, 6 scan inputs fed from flops behind the early gated branches,
+# which then missed hold by 0.049 ns at sign-off's fast corner. Each endpoint
+# still under the margin gets a delay cell of its own in front of it, where
+# its setup slack has a nanosecond to spare.
+proc mend_hold {hold_margin} {
+    set mended 0
+    set skipped 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max $hold_margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        set setup [find_timing_paths -path_delay max -to $pin]
+        if {$setup ne "" && [get_property $setup slack] < 1.0} {
+            incr skipped
+            continue
+        }
+        set block [ord::get_db_block]
+        while {[$block findInst hold_mend_$::hold_mend_count] ne "NULL"} {
+            incr ::hold_mend_count
+        }
+        insert_buffer -buffer_cell $::env(HOLD_MEND_CELL) -load_pins $pin \
+            -buffer_name hold_mend_$::hold_mend_count -net_name hold_mend_$::hold_mend_count
+        incr mended
+    }
+    utl::info FLW 158 "$mended hold endpoints mended by delay cells, $skipped left for lack of setup slack"
+}
+set ::hold_mend_count 0
+
 # Setup is repaired in mode func. For hold, scan enable and test mode are
 # freed, so that the shift paths and the reset bypass get repaired too;
 # with scan enable free in setup, every scan enable pin would be timed at
@@ -47,6 +75,7 @@ proc repair_stage {hold_margin} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     unset_dont_use $::env(HOLD_BUF_CELLS)
     repair_timing -hold -hold_margin $hold_margin
+    mend_hold $hold_margin
     set_dont_use $::env(DONT_USE_CELLS)
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]

@@ -24,40 +24,11 @@ set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-# Total overflow in a congestion report, against overflow_limit
-proc check_overflow {report} {
-    set overflow_limit 20
-    set total 0
-    if {[file exists $report]} {
-        set file [open $report]
-        foreach line [split [read $file] \n] {
-            if {[regexp {overflow:(\d+)} $line -> overflow]} {
-                incr total $overflow
-            } elseif {[regexp {^\s*comment:} $line]} {
-                utl::error FLW 155 "congestion report line not understood: $line"
-            }
-        }
-        close $file
-    }
-    if {$total > $overflow_limit} {
-        utl::error FLW 156 "global route overflow $total, over $overflow_limit"
-    }
-    utl::info FLW 157 "global route overflow $total ([file tail $report])"
-}
-
 proc sta_pin_of {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Signals on Metal2 to TopMetal1 with the platform's capacity adjustment,
-# eased to 15% on Metal5 and TopMetal1: only these cross the SRAMs, and the
-# placed design's congestion estimate overflowed on Metal5 at the mouths of
-# the SRAM channels. Clock nets between buffers (the trunk and the tree's
-# upper levels) keep to Metal4 and above.
-source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment Metal5 0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
-set_routing_layers -clock Metal4-$::env(MAX_ROUTING_LAYER)
+set_route_layers
 
 if {$step eq "global"} {
     # ========================================================================
