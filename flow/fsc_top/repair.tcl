@@ -59,6 +59,37 @@ proc mend_hold {hold_margin} {
 }
 set ::hold_mend_count 0
 
+# Repair does not count clock gates' enable checks as setup endpoints, so a
+# hold delay cell can land on a net that also feeds a gate's enable. On a
+# trial of the top's global-route stage, one such cell (1.13 ns) left the
+# enable of a clock gate 1.23 ns short. Each gate enable path that misses
+# setup through a hold cell of repair's (hold*) takes its load off that
+# cell and back onto the cell's input net; the cell keeps its other loads.
+proc bypass_hold_cells_on_gating_paths {} {
+    set bypassed 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
+        set endpoint [get_property $path endpoint]
+        if {[get_property [get_cells -of_objects $endpoint] ref_name] ne $::env(CLOCK_GATE_CELL)} continue
+        set points [get_property $path points]
+        for {set i 0} {$i < [llength $points] - 1} {incr i} {
+            set pin [get_property [lindex $points $i] pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {![string match hold* [$cell getName]]} continue
+            set load [sta::sta_to_db_pin [get_property [lindex $points [expr {$i + 1}]] pin]]
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set input_net [$iterm getNet]
+                }
+            }
+            $load disconnect
+            $load connect $input_net
+            incr bypassed
+        }
+    }
+    utl::info FLW 159 "$bypassed clock gate enables taken off hold cells"
+}
+
 # Setup is repaired in mode func. For hold, scan enable and test mode are
 # freed, so that the shift paths and the reset bypass get repaired too;
 # with scan enable free in setup, every scan enable pin would be timed at
@@ -79,4 +110,5 @@ proc repair_stage {hold_margin} {
     set_dont_use $::env(DONT_USE_CELLS)
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
+    bypass_hold_cells_on_gating_paths
 }

@@ -5,14 +5,20 @@
 # ============================================================================
 
 # Signals on Metal2 to TopMetal1 with the platform's capacity adjustment,
-# eased to 15% on Metal5 and TopMetal1: only these cross the SRAMs, and the
-# placed design's congestion estimate overflowed on Metal5 at the mouths of
-# the SRAM channels. Clock nets between buffers (the trunk and the tree's
-# upper levels) keep to Metal4 and above.
+# eased to 15% on Metal5, which crosses the SRAMs east-west: the placed
+# design's congestion estimate overflowed on Metal5 at the mouths of the
+# SRAM channels. TopMetal1 is the only layer that crosses them north-south
+# (Metal4 is blocked there), and it gets its full capacity: at 15% the
+# global route of run 9 took the engine's nets between two channels round
+# the SRAM between them through the logic column, 1,000 to 1,700 um for
+# 190 to 370 um apart, and setup after repair was -0.705 ns; with no
+# adjustment on the same database the router used TopMetal1 about five
+# times as much and repair ended at -0.140 ns. Clock nets between buffers
+# (the trunk and the tree's upper levels) keep to Metal4 and above.
 proc set_route_layers {} {
     source $::env(FASTROUTE_TCL)
     set_global_routing_layer_adjustment Metal5 0.15
-    set_global_routing_layer_adjustment TopMetal1 0.15
+    set_global_routing_layer_adjustment TopMetal1 0.0
     set_routing_layers -clock Metal4-$::env(MAX_ROUTING_LAYER)
 }
 
