@@ -17,10 +17,23 @@ set block [ord::get_db_block]
 # ============================================================================
 # Extracted parasitics
 # ============================================================================
+# Sign-off extracts with the same rules and scales every capacitance by
+# 1.12 at the slow corner and by 0.88 at the fast one (the C_UNIT of its
+# SPEF files). One nominal extraction, scaled the same way, serves each of
+# the flow's corners; on run 8 the nominal one alone read setup 0.74 ns
+# better than sign-off.
+proc extract_corners {stem} {
+    set objects $::env(BUILD_DIR)/objects
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+    write_spef $objects/${stem}_slow.spef
+    adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+    write_spef $objects/${stem}_fast.spef
+    read_spef -corner slow $objects/${stem}_slow.spef
+    read_spef -corner fast $objects/${stem}_fast.spef
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/objects/6_3_eco_before.spef
-read_spef  $build_dir/objects/6_3_eco_before.spef
+extract_corners 6_3_eco_before
 report_stage_timing 6_3_eco_before
 
 # ============================================================================
@@ -73,7 +86,8 @@ proc isolate_far_clock_sinks {reach} {
         set name clock_far_$inserted
         insert_buffer -buffer_cell $::env(CLOCK_SINK_BUFFER) -load_pins $far -location $location \
             -buffer_name $name -net_name $name
-        [[[$block findInst $name] findITerm $::env(CLOCK_SINK_BUFFER_OUT)] getNet] setSigType CLOCK
+        set buffer [[[[sta::sta_to_db_pin [lindex $far 0]] getNet] getFirstOutput] getInst]
+        [[$buffer findITerm $::env(CLOCK_SINK_BUFFER_OUT)] getNet] setSigType CLOCK
         incr inserted
     }
     utl::info FLW 172 "$inserted clock buffers for sinks over $reach um from their driver"
@@ -154,7 +168,5 @@ write_db $build_dir/6_3_eco.odb
 # ============================================================================
 # Result on extracted parasitics
 # ============================================================================
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/objects/6_3_eco.spef
-read_spef  $build_dir/objects/6_3_eco.spef
+extract_corners 6_3_eco
 report_stage_timing 6_3_eco
