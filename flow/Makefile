@@ -255,7 +255,8 @@ $(TOP)/6_2_route.odb: $(TOP)/route.hash
 
 # Fill, final database, netlist and clock report
 $(TOP)/final.hash: $(TOP)/6_3_eco.odb FORCE
-	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/finish.tcl $(TOP_CLOCK) $(TOP_STAGE)
+	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/finish.tcl $(ROOT)/flow/fsc_top/extract.tcl \
+	    $(TOP_CLOCK) $(TOP_STAGE)
 
 $(TOP)/6_final.odb: $(TOP)/final.hash
 	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_top/finish.tcl RUN_LOG_NAME_STEM=6_3_finish
@@ -288,7 +289,8 @@ top-scan-sim: $(TOP)/6_final.odb
 # It repairs on the routed design's extracted parasitics and routes the
 # result again; finish.tcl reads its database.
 $(TOP)/eco.hash: $(TOP)/6_2_route.odb FORCE
-	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/eco.tcl $(ROOT)/flow/fsc_top/route_common.tcl $(TOP_REPAIR) $(TOP_STAGE)
+	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/eco.tcl $(ROOT)/flow/fsc_top/extract.tcl \
+	    $(ROOT)/flow/fsc_top/route_common.tcl $(TOP_REPAIR) $(TOP_STAGE)
 
 $(TOP)/6_3_eco.odb: $(TOP)/eco.hash
 	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_top/eco.tcl RUN_LOG_NAME_STEM=6_3_eco

@@ -17,21 +17,7 @@ set block [ord::get_db_block]
 # ============================================================================
 # Extracted parasitics
 # ============================================================================
-# Sign-off extracts with the same rules and scales every capacitance by
-# 1.12 at the slow corner and by 0.88 at the fast one (the C_UNIT of its
-# SPEF files). One nominal extraction, scaled the same way, serves each of
-# the flow's corners; on run 8 the nominal one alone read setup 0.74 ns
-# better than sign-off.
-proc extract_corners {stem} {
-    set objects $::env(BUILD_DIR)/objects
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-    write_spef $objects/${stem}_slow.spef
-    adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-    write_spef $objects/${stem}_fast.spef
-    read_spef -corner slow $objects/${stem}_slow.spef
-    read_spef -corner fast $objects/${stem}_fast.spef
-}
+source [file join [file dirname [info script]] extract.tcl]
 define_process_corner -ext_model_index 0 X
 extract_corners 6_3_eco_before
 report_stage_timing 6_3_eco_before
@@ -100,8 +86,38 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# The global router follows the edits, so that only the nets they touch get
+# new guides; every other net keeps the guides of the routing stage, which
+# the database holds.
+#
+# Repair counts the routing stage's antenna diodes as loads, and on the
+# first run of this stage it split 52 nets over the fanout limit of 8
+# (16 pins at most) into chains of buffers of drive 1; three of them, 1.07 ns
+# in all, lay on the worst path after the edits. Sign-off does not count
+# the diodes (worst fanout 7 on run 8), so the limit is lifted for the
+# edits and set again after them.
+set_route_layers
+global_route -start_incremental
 isolate_far_clock_sinks $::env(CLOCK_SINK_REACH)
+#
+# The flow's own slew and load limits (1.0 ns, 0.2 pF) are eased for the
+# edits to 1.5 ns and sign-off's 0.3 pF. With the flow's limits repair
+# worked on 178 nets of the routed design (33 new buffers, 20 cells
+# resized), and the new buffers' nets, routed afterwards, drove SRAM inputs at up to 1.07 ns of slew against their
+# 0.595 ns (5 pins over, where the routing stage had left 3 at up to
+# 0.68 ns). The SRAMs' own pin limits still bind.
+set_max_fanout 1000 [current_design]
+set_max_transition 1.5 [current_design]
+set_max_capacitance 0.3 [current_design]
 repair_stage 0.05
+
+# Setup is then sized, with no new cells, to 0.1 ns to spare, which the
+# new route takes back in part: after routing again, setup read 0.08 ns
+# below what repair had reached.
+repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
+set_max_fanout 8 [current_design]
+set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
+set_max_capacitance $::env(FLOW_MAX_CAPACITANCE) [current_design]
 
 # Resized cells grow in place, so they are freed for legalization too.
 foreach inst $locked {
@@ -131,13 +147,19 @@ utl::info FLW 171 "$moved cells new, resized or moved by the edits"
 # ============================================================================
 # Route again
 # ============================================================================
-# Routing only the changed nets on top of the old wires failed twice on
-# run 8: the detailed router could not read back its own off-grid access to
-# macro and die pins (DRT-1010, non-orthogonal wire), and with those nets'
-# wires removed as well, it had no guides for them and ended at 426,707
-# faults. Every signal wire is therefore removed, and the placed design is
-# routed again as the routing stage does it: a global route with the same
-# layers and overflow check, then the detailed route and its antenna rounds.
+# The nets that the edits touched get guides of their own. Every signal
+# wire is then removed and the detailed router routes the whole design
+# again from the guides, as in the routing stage: with the old wires kept,
+# it could not read back its own off-grid access to macro and die pins
+# (DRT-1010, non-orthogonal wire, run 8). Keeping the other nets' guides
+# keeps their routes close to the ones that the edits were judged on: on
+# the routed top of the make signoff run at commit 82356f7, setup read
+# +0.07 ns after repair and -0.01 ns after routing again this way (fresh
+# extraction). The version of that commit routed every net globally anew.
+file delete -force $reports/6_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
+check_overflow $reports/6_3_eco_congestion.rpt
+
 set removed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -148,14 +170,15 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 170 "$removed signal wires removed"
-
-set_route_layers
-file delete -force $reports/6_3_eco_congestion.rpt
-global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $reports/6_3_eco_congestion.rpt
-check_overflow $reports/6_3_eco_congestion.rpt
+set unguided 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+}
+utl::info FLW 173 "$unguided nets of two pins or more without guides"
 global_connect
-check_antennas -report_file $reports/6_3_eco_grt_antennas.txt
 
 detailed_route \
     -output_drc $reports/6_3_eco_drc.rpt \
@@ -165,8 +188,4 @@ repair_route_antennas 6_3_eco
 check_supplies
 write_db $build_dir/6_3_eco.odb
 
-# ============================================================================
-# Result on extracted parasitics
-# ============================================================================
-extract_corners 6_3_eco
-report_stage_timing 6_3_eco
+# The result is judged on a fresh extraction in finish.tcl (extract.tcl).

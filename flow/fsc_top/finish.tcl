@@ -34,12 +34,11 @@ write_verilog $build_dir/6_final.v
 # ============================================================================
 # Reports on extracted parasitics
 # ============================================================================
-# One extraction with the platform's nominal rules; sign-off extracts its
-# own maximum and minimum corners.
+# The platform's rules, scaled per corner as sign-off scales them
+# (extract.tcl).
+source [file join [file dirname [info script]] extract.tcl]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/6_final.spef
-read_spef  $build_dir/6_final.spef
+extract_corners 6_final
 
 set summary $reports/6_final_summary.txt
 tee -file $summary          {report_worst_slack -max}
