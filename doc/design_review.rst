@@ -197,10 +197,10 @@ the three cases below were found and fixed.
 ================================
 
 The findings whose cover is the first clock trees and routing were judged
-on run 8 (``runs/index.rst``), the top's first routed layout, and on the
-signed-off partition of run 7. The table gives the result of each one.
-Figures from the flow's own extraction with typical rules are estimates
-until the flat timing of both levels has run.
+on run 8 (``runs/index.rst``), the top's first routed layout, and again on
+run 10, one ``make signoff`` that rebuilt both levels. The table gives the
+result of each one on run 10 where it ran, with sign-off's and the flat
+timing's figures.
 
 .. list-table::
    :header-rows: 1
@@ -219,19 +219,25 @@ until the flat timing of both levels has run.
    * - DR-10
      - The trunk of ``sg13g2_buf_16`` is built by script, 18 buffers and 5
        more that balance the partitions, and the tree builder works only
-       below the top's tap. Mean insertion to the top's flops is 2.59 ns at
-       the slow corner (estimate), and the partitions' flops sit about
-       2.77 ns behind the clock pin (pin arrival plus the view's 1.48 ns).
-     - met at the flow's estimate; flat figures open
+       below the top's tap. Flat over both levels in run 10, insertion to
+       every flop and SRAM is 3.14 ns at most at the slow corner (limit
+       5.1), but the skew over flops is 0.854 ns (limit 0.7): the
+       partitions' flops arrive earliest, 2.136 ns, and two top flops
+       behind the ECO's far-sink buffers latest, 2.990 ns. At the fast
+       corner the skew is 0.479 ns.
+     - insertion met; skew not met at the slow corner
    * - DR-11
-     - Every SRAM clock pin is fed ahead of the top's flops, by 0.64 to
-       0.78 ns at the slow corner and 0.32 to 0.40 ns at the fast corner
-       (estimate). The partition's SRAMs meet hold at sign-off (run 7).
-     - met at the partition; top as run 8 gives
+     - Every SRAM clock pin is fed ahead of the top's flops, by 0.76 to
+       0.90 ns at the slow corner and 0.35 to 0.41 ns at the fast corner
+       (flow estimate after the tree, run 10). Hold is met at sign-off at
+       both levels in run 10 (top +0.030 ns, partition +0.042 ns), the
+       SRAM inputs included.
+     - met
    * - DR-12
-     - The top holds 36,998 cells after routing (944 antenna diodes and
-       1,561 tie cells among them) against about 20,000 budgeted, because
-       the FFT engine is about twice its planned size.
+     - The top holds 37,677 placed cells in run 10 (35,930 synthesised
+       with ABC's area script, 37,062 with its speed script in run 8)
+       against about 20,000 budgeted, because the FFT engine is about twice
+       its planned size.
      - not met
    * - DR-13
      - The work banks' channel is 170 um. Its first detailed route stalled

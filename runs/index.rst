@@ -7,7 +7,7 @@ Run record
 
 Each run below was made from the committed sources at the commit it names,
 with the flow's thread count pinned (8 threads for the partition and for
-run 8, 6 for the top's placement runs 3 and 4). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the
+run 8, 6 for the top's placement runs 3 and 4; run 10 as its record says). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the
 specification's uncertainty and scan flops in. Before the clock tree the
 clocks are ideal and wires are placement estimates, so every placed figure
 is an estimate. The top's figures use the partition's views written from its
@@ -26,11 +26,17 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 6      fsc_antenna  sign-off     +1.35        0.00      +0.04      0           0          16,093      `04_antenna_signoff.rst`_
 7      fsc_antenna  sign-off     +1.35        0.00      +0.04      0           0          16,093      `05_antenna_pass.rst`_
 8      fsc_top      sign-off     -2.01        -30.22    -0.049     3           0          36,998      `09_top_route.rst`_
+9      fsc_top      global route -1.17        -56.28    -0.00      1           not run    not counted `10_top_closure.rst`_
+10     fsc_antenna  sign-off     +1.35        0.00      +0.042     0           0          16,093      `10_top_closure.rst`_
+10     fsc_top      sign-off     +0.226       0.00      +0.030     0           0          37,677      `10_top_closure.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
 the partitions. Run 8's overflow is that of the top's first global route,
-which the detailed route cleared. Hold at the partition is before the clock tree, where every
+which the detailed route cleared. Run 9's figures are the flow's estimate
+on its last global route (commit 1d4ea3a); with TopMetal1 at full capacity
+the same stage read -0.55 ns (commit 3fab707, as in run 10). Run 10's
+figures are sign-off's. Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
 database.
@@ -41,6 +47,7 @@ database.
 .. _04_antenna_signoff.rst: 04_antenna_signoff.rst
 .. _05_antenna_pass.rst: 05_antenna_pass.rst
 .. _09_top_route.rst: 09_top_route.rst
+.. _10_top_closure.rst: 10_top_closure.rst
 
 The RC correlation and stage-margin figures of the signed-off partition are
 in `08_correlation.rst`_.
@@ -54,6 +61,6 @@ The placed partition (SRAMs along the north edge, pins on the west, east and
 south edges) is ``fsc_antenna_place.png``, and the placed top (four partitions
 along the west side, SRAM pairs against the east edge) is
 ``fsc_top_place.png``; the routed partition of run 5 is
-``fsc_antenna_final.png``, and the routed top of run 8 is
-``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 8
+``fsc_antenna_final.png``, and the routed top of run 10 is
+``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 10
 by ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

@@ -13,64 +13,81 @@ host link.
 
 ![Routed top level](runs/fsc_top_final.png)
 
-The picture is the routed top of run 8 (`runs/index.rst`): the four
+The picture is the routed top of run 10 (`runs/index.rst`): the four
 partitions along the west side, the top's logic column, and the SRAM pairs
 against the east edge with their channels.
 
 ## Status
 
-The design is not signed off. The partition `fsc_antenna` is signed off: its
-whole `signoff` run gave SIGNOFF PASS (run 7 of `runs/index.rst`, sources of
-commit a7e6577, layout of run 5). The top `fsc_top` was taken to GDS for the
-first time in run 8 (flow of commit 906e27f, GDS merge of commit 6977776,
-sign-off configuration of commit 4079089), and its whole `signoff` run ended
-in SIGNOFF FAIL with 23 checks passed. Its layout passes routing, DRC, LVS,
-antennas, the grid and IR drop, and its bench, gate-level simulation,
-coverage and mutants pass. Setup misses by 2.01 ns at the slow corner on the
-FFT engine's long nets, and slew, capacitance, clock slew at two pins and
-hold (0.049 ns) miss too. The structure and crossings failures of that run
-were missing entries of the configuration (the constant `sym_tkeep` and the
-configuration FIFO's crossings); with them both checks pass (`--only
-crossings,structure`, same layout). Equivalence fails where the top's scan
-stitching rewires the partitions' `scan_in` pins, which the configuration
-cannot list (a 'tool:' row). The ECO stage
-that should repair them on the routed database is written but does not
-route yet. What is open stands in `signoff/pending`. Figures from the flow's
-own extraction (typical rules) are estimates.
+The design is not signed off yet. Every figure below comes from run 10,
+`make signoff` in a clean clone, which rebuilt both levels from the RTL to
+GDS, ran `signoff` in full on both and then the project's own checks, with
+the flow of commit 11b4b25. It took two invocations, the second reusing the
+first one's stages up to the detailed route by their content hashes; the
+details are in `runs/10_top_closure.rst`.
 
-| Target | Specification | Measured | Source |
+- `fsc_antenna`: SIGNOFF PASS (28 checks passed).
+- `fsc_top`: not signed off. Within `make signoff`, SIGNOFF FAIL with 27
+  checks passed. Setup and hold are met in
+  both modes at every corner (setup +0.226 ns at the slow corner, hold
+  +0.030 ns at the fast one), and so are DRC, LVS, routing, antennas,
+  parasitics, the grid and IR drop, clocks, equivalence with the RTL and the
+  synthesised netlist, the bench, gate-level simulation, coverage and
+  mutants. Open: 13 SRAM inputs over their 0.595 ns slew limit (worst
+  1.065 ns), pending as `fsc_top:electrical`. The two failed checks were the
+  run's bookkeeping: `slack` failed only because the pending list still held
+  a row for it, and `record` because `runs/signoff.csv` held run 8's
+  figures. With both brought up to date (commit 0c7e6d9 and the run's
+  `--record`), a second whole sign-off of the same layout ended in SIGNOFF
+  OPEN: 28 checks passed, electrical open.
+- Own checks: flat setup and hold across both levels are met, insertion
+  delay is met, the scan flush passes on every chain of both levels and
+  fails on a cut one, the four-state reset simulation shows no unknown
+  control output, the partition's utilization is 51.5%. The flat skew over
+  flops misses at the slow corner: 0.854 ns against 0.7 (row `flat_timing`).
+- What is open stands in `signoff/pending`. Figures that the flow makes
+  from its own parasitics are estimates; the table gives sign-off's and the
+  own checks' figures.
+
+| Target | Specification | Measured (run 10) | Source |
 |---|---|---|---|
-| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.35 ns; top -2.01 ns (func), flat -2.01 ns (func), -0.73 ns (shift) | runs 7, 8 |
-| Hold (slow and fast) | >= 0 | partition +0.04 ns; top -0.049 ns at fast (6 endpoints) | runs 7, 8 |
-| Skew over flops, both levels | 0.7 ns | 0.517 ns slow, 0.280 ns fast (flat) | run 8 |
-| Insertion delay to flops and SRAMs | 5.1 ns | 3.06 ns slow at most (flat) | run 8 |
-| Static IR drop | 2% top, 1% partition | top 0.21% (VDD), 0.20% (VSS); partition 0.057% | runs 8, 7 |
-| Throughput | 100% | 100% | bench `test=workload`, run 8 |
+| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.35 ns; top +0.226 ns (func), +6.68 ns (shift); flat +0.226 ns (func), +6.68 ns (shift) | sign-off, own flat timing |
+| Hold (slow and fast) | >= 0 | partition +0.042 ns; top +0.030 ns (fast); flat +0.030 ns (fast), +0.044 ns (slow) | sign-off, own flat timing |
+| Skew over flops, both levels | 0.7 ns | 0.854 ns slow (miss), 0.479 ns fast (flat) | own flat timing |
+| Insertion delay to flops and SRAMs | 5.1 ns | 3.14 ns slow at most (flat) | own flat timing |
+| Static IR drop | 2% top, 1% partition | top 0.22%, partition 0.057% | sign-off |
+| Throughput | 100% | 100% | bench `test=workload` |
 | Pin-to-sum latency | at most 14 + D cycles | 12 cycles at D = 0 | bench `test=workload` |
 | Estimation iteration | at most 10,240 cycles | 8,004 cycles | bench `test=workload` |
-| Partition cells (TAPS = 4) | about 15,000 | 16,093 at sign-off | run 7 |
-| Partition utilization | 52% | 51.5% | run 7 |
-| Top cells | about 17,000 | 37,062 synthesised, 36,998 routed (944 diodes, 1,561 ties) | run 8 |
-| Scan shift, every chain | flushed on final netlists | 8 top chains and 4 per partition pass; a cut link fails | run 8 |
-| RC correlation, stage margins | within 5%, within 0.15 ns | partition misses RC; margins hold | `runs/08_correlation.rst` |
-| Coverage (CI) | 90% lines and branches | top 96.5% / 95.5%, partition 93.9% / 90.6% | CI since commit 8490dbe, passing at 06da274 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | commit 85b66a8, passing in CI at 06da274 and in run 8 |
+| Partition cells (TAPS = 4) | about 15,000 | 16,093 placed, 15,238 synthesised | sign-off |
+| Partition utilization | 52% | 51.5% | own utilization check |
+| Top cells | about 17,000 | 35,930 synthesised, 37,677 placed (all levels 86,021) | sign-off |
+| Scan shift, every chain | flushed on final netlists | 8 top chains and 4 per partition pass; a cut link fails | own scan simulation |
+| Four-state reset | no unknown control output | 0 unknown | own Icarus simulation |
+| RC correlation, stage margins | within 5%, within 0.15 ns | partition misses RC; the top's flow now uses its own fitted values | `runs/08_correlation.rst`, `runs/10_top_closure.rst` |
+| Coverage (CI) | 90% lines and branches | top 96.5% / 95.4%, partition 95.8% / 93.8% | sign-off; CI since commit 8490dbe |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | sign-off |
+| Power (estimate) | | top 161.3 mW with each partition's 27.18 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
 
 `TAPS` is 4. A first Yosys synthesis of the partition counted 8,507, 12,903
 and 14,425 cells at 2, 4 and 6 taps; at 4 taps the placed partition holds
 15,644 cells, and at the same ratio 2 and 6 taps would place about 10,300 and
 17,500 (an estimate), so 4 comes nearest 15,000. The top is about twice its
-planned size, mostly in the FFT engine (about 20,000 cells).
+planned size, mostly in the FFT engine.
 
 ## RTL freeze
 
-The RTL is not frozen yet. The top's setup miss of run 8 lies in the FFT
-engine's butterfly and multiplier, whose nets span the top's logic column;
-the ECO stage or an RTL change there comes first. The outline that a freeze
-would fix follows from the signed-off partition: 226,452 um2 of cells and
+The RTL is frozen at commit 368e193, the last change under `rtl/`; every
+run since, runs 7 to 10 among them, was built from it. Later RTL changes
+need a reason from a report, a review or a failing test. Run 10 called for
+none: the top's setup miss of run 8 was closed in the flow (the top's own
+wire parasitics, full TopMetal1 capacity over the SRAMs, and the ECO).
+
+The outline follows from the signed-off partition: 226,452 um2 of cells and
 200,139 um2 of SRAMs (two macros) at 52% give 820,400 um2, which the
-partition's 2,190 x 378 um outline (100 rows, 51.5%) holds, and the die
-stays the 2:1 rectangle of 3,440 x 1,720 um, long side east-west.
+partition's 2,190 x 378 um outline (100 rows, 51.5%) holds. The die is the
+2:1 rectangle of 3,440 x 1,720 um, long side east-west, with the four
+partitions stacked along its west side.
 
 ## Layout of the repository
 
