@@ -32,17 +32,17 @@ after the platform's.
 ===========
 
 The top now synthesises with ABC's area script, as the partition does:
-35,941 cells, 7,923 of them buffers that the floorplan step removes (run 8:
-37,062 and 9,766 with the speed script).
+35,930 cells besides the 11 macros, 7,923 of them buffers that the
+floorplan step removes (run 8: 37,062 and 9,766 with the speed script).
 
 3 Global route round the SRAMs
 ==============================
 
 With the new values the global-route estimate of run 9 (flow of commit
-1d4ea3a on the same placed and clock-tree databases as run 10) read
+1d4ea3a) read
 -5.53 ns before repair, and repair ended at -0.705 ns with 8 endpoints
-short; the last global route read -1.17 ns. The nets of the worst paths
-were routed about 3.7 times their half-perimeter on average, the worst six
+short; the last global route read -1.17 ns. The nets over 500 um on the
+worst paths were routed about 3.7 times their half-perimeter on average, the worst six
 times (read from the guides by a throw-away script, not in the
 repository), for example a
 two-pin net of the multiplier, 188 um apart across ``u_work1``, routed
@@ -55,7 +55,8 @@ round the SRAM through the logic column::
 Metal4 is blocked over the SRAMs (run 8) and Metal5 runs east-west, so
 TopMetal1 is the only layer that crosses them north-south, and its 15%
 capacity adjustment left it at 2.3% use. Without the adjustment, on the
-same clock-tree database:
+same clock-tree database (the first global route's TopMetal1 use, the
+rest after repair):
 
 ==============================  ==================  ==================
 Figure (estimate)               TopMetal1 at 15%    TopMetal1 at 0%
@@ -102,9 +103,10 @@ Version                                  Result
 Changed nets only, old wires kept        DRT-1010 on 33 nets; with the 2,171 macro
 (run 8)                                  and die-pin nets' wires removed too, 426,707
                                          faults
-Fresh global route of every net          0 faults; sign-off at 82356f7: setup met,
-(commit 82356f7)                         hold -0.0004 ns, 18 SRAM inputs over their
-                                         slew limit, one net without full parasitics
+Fresh global route of every net          0 faults; sign-off (first invocation of
+(commit 82356f7)                         run 10, stopped before DRC): setup met, hold
+                                         -0.0004 ns, 18 SRAM inputs over their slew
+                                         limit, one net without full parasitics
 Routing stage's guides kept, touched     0 faults; setup -0.01 ns, hold +0.04 ns on
 nets' guides renewed (commit 11b4b25)    a fresh extraction of the same database
 =======================================  ==========================================
@@ -230,7 +232,6 @@ same estimate is 0.76 ns off and 12 of the 14 checks fail.
 7 Second sign-off of the same layout
 ====================================
 
-
 With the pending list of commit 0c7e6d9, the top's layout of run 10 was
 signed off once more, in full and with ``--record``, which wrote its
 figures to ``runs/signoff.csv`` (``signoff run signoff/fsc_top.toml -j 8
@@ -242,13 +243,14 @@ figures to ``runs/signoff.csv`` (``signoff run signoff/fsc_top.toml -j 8
     PASS  drc          3 of 3 items passed, 1246 s
     SIGNOFF OPEN fsc_top (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, rebuilt, faults, record
 
-Every check but electrical passes; the SRAM input slews are the one item
-between the top and SIGNOFF PASS.
+Every check that applies passes but electrical: the SRAM input slews are
+the one item between the top and SIGNOFF PASS.
 
 8 Open
 ======
 
-- ``fsc_top:electrical``: the 13 SRAM inputs. The next ECO sizes the
-  distant weak drivers of SRAM inputs before routing again.
+- ``fsc_top:electrical``: the 13 SRAM inputs. The next step is for the
+  ECO to size the distant weak drivers of SRAM inputs before it routes
+  again; it is not made yet.
 - ``flat_timing``: the flat skew of 0.854 ns at the slow corner.
 - ``top_size`` and ``rc_correlation``, as before.

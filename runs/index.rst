@@ -26,7 +26,7 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 6      fsc_antenna  sign-off     +1.35        0.00      +0.04      0           0          16,093      `04_antenna_signoff.rst`_
 7      fsc_antenna  sign-off     +1.35        0.00      +0.04      0           0          16,093      `05_antenna_pass.rst`_
 8      fsc_top      sign-off     -2.01        -30.22    -0.049     3           0          36,998      `09_top_route.rst`_
-9      fsc_top      global route -1.17        -56.28    -0.00      1           not run    not counted `10_top_closure.rst`_
+9      fsc_top      glob. route  -1.17        -56.28    -0.00      1           not run    not taken   `10_top_closure.rst`_
 10     fsc_antenna  sign-off     +1.35        0.00      +0.042     0           0          16,093      `10_top_closure.rst`_
 10     fsc_top      sign-off     +0.226       0.00      +0.030     0           0          37,677      `10_top_closure.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
