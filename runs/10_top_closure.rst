@@ -249,8 +249,13 @@ the one item between the top and SIGNOFF PASS.
 8 Open
 ======
 
-- ``fsc_top:electrical``: the 13 SRAM inputs. The next step is for the
-  ECO to size the distant weak drivers of SRAM inputs before it routes
-  again; it is not made yet.
+- ``fsc_top:electrical``: the 13 SRAM inputs. Since run 10, the ECO
+  (``strengthen_sram_drivers`` in ``eco.tcl``) also makes every drive-1
+  or drive-2 driver more than 200 um from the SRAM input that it feeds the
+  drive-4 cell of its family (88 on run 10). A trial of that ECO on run
+  10's routed database, with 4 threads, routed to 0 faults, and a fresh
+  extraction read setup +0.08 ns, hold +0.04 ns and one SRAM input over
+  its limit (``u_acc2`` ``B_DIN[15]``, 0.65 ns) where run 10 has 13. It
+  has not been through ``make signoff`` or sign-off yet.
 - ``flat_timing``: the flat skew of 0.854 ns at the slow corner.
 - ``top_size`` and ``rc_correlation``, as before.

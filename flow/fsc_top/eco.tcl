@@ -115,6 +115,38 @@ repair_stage 0.05
 # new route takes back in part: after routing again, setup read 0.08 ns
 # below what repair had reached.
 repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
+
+# SRAM inputs bind hardest on slew (0.595 ns at the slow corner). In run 10
+# the four worst of 13 over it were driven by drive-1 repeaters that repair
+# had placed 415 to 457 um away, and reached at up to 1.065 ns once routed.
+# Any driver of drive 1 or 2 more than 200 um from the SRAM
+# input that it feeds becomes the drive-4 cell of its family.
+proc strengthen_sram_drivers {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set resized 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] eq "fsc_antenna"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set cell [$driver getInst]
+            if {![regexp {^(sg13g2_\w+)_([12])$} [[$cell getMaster] getName] -> family drive]} continue
+            lassign [$iterm getAvgXY] found x y
+            lassign [$driver getAvgXY] found driver_x driver_y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach * $dbu} continue
+            if {[get_lib_cells -quiet */${family}_4] eq ""} continue
+            replace_cell [$cell getName] ${family}_4
+            incr resized
+        }
+    }
+    utl::info FLW 175 "$resized drivers of SRAM inputs over $reach um away made drive 4"
+}
+strengthen_sram_drivers 200
 set_max_fanout 8 [current_design]
 set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
 set_max_capacitance $::env(FLOW_MAX_CAPACITANCE) [current_design]
