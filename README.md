@@ -34,7 +34,10 @@ details are in `runs/10_top_closure.rst`.
   parasitics, the grid and IR drop, clocks, equivalence with the RTL and the
   synthesised netlist, the bench, gate-level simulation, coverage and
   mutants. Open: 13 SRAM inputs over their 0.595 ns slew limit (worst
-  1.065 ns), pending as `fsc_top:electrical`. The two failed checks were the
+  1.065 ns), pending as `fsc_top:electrical`. The ECO has since learnt to
+  size the distant weak drivers of SRAM inputs (commit dd211d7); a trial
+  on run 10's routed database left one input at 0.65 ns, and it has not
+  been through `make signoff` yet. The two failed checks were the
   run's bookkeeping: `slack` failed only because the pending list still held
   a row for it, and `record` because `runs/signoff.csv` held run 8's
   figures. With both brought up to date (commit 0c7e6d9 and the run's
