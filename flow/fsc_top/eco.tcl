@@ -18,7 +18,6 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ============================================================================
 source [file join [file dirname [info script]] extract.tcl]
-define_process_corner -ext_model_index 0 X
 extract_corners 6_3_eco_before
 report_stage_timing 6_3_eco_before
 
@@ -79,48 +78,11 @@ proc isolate_far_clock_sinks {reach} {
     utl::info FLW 172 "$inserted clock buffers for sinks over $reach um from their driver"
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-# The global router follows the edits, so that only the nets they touch get
-# new guides; every other net keeps the guides of the routing stage, which
-# the database holds.
-#
-# Repair counts the routing stage's antenna diodes as loads, and on the
-# first run of this stage it split 52 nets over the fanout limit of 8
-# (16 pins at most) into chains of buffers of drive 1; three of them, 1.07 ns
-# in all, lay on the worst path after the edits. Sign-off does not count
-# the diodes (worst fanout 7 on run 8), so the limit is lifted for the
-# edits and set again after them.
-set_route_layers
-global_route -start_incremental
-isolate_far_clock_sinks $::env(CLOCK_SINK_REACH)
-#
-# The flow's own slew and load limits (1.0 ns, 0.2 pF) are eased for the
-# edits to 1.5 ns and sign-off's 0.3 pF. With the flow's limits repair
-# worked on 178 nets of the routed design (33 new buffers, 20 cells
-# resized), and the new buffers' nets, routed afterwards, drove SRAM inputs at up to 1.07 ns of slew against their
-# 0.595 ns (5 pins over, where the routing stage had left 3 at up to
-# 0.68 ns). The SRAMs' own pin limits still bind.
-set_max_fanout 1000 [current_design]
-set_max_transition 1.5 [current_design]
-set_max_capacitance 0.3 [current_design]
-repair_stage 0.05
-
-# Setup is then sized, with no new cells, to 0.1 ns to spare, which the
-# new route takes back in part: after routing again, setup read 0.08 ns
-# below what repair had reached.
-repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
-
 # SRAM inputs bind hardest on slew (0.595 ns at the slow corner). In run 10
 # the four worst of 13 over it were driven by drive-1 repeaters that repair
 # had placed 415 to 457 um away, and reached at up to 1.065 ns once routed.
-# Any driver of drive 1 or 2 more than 200 um from the SRAM
-# input that it feeds becomes the drive-4 cell of its family.
+# Any driver of drive 1 or 2 more than REACH um from the SRAM input that it
+# feeds becomes the drive-4 cell of its family.
 proc strengthen_sram_drivers {reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -146,10 +108,51 @@ proc strengthen_sram_drivers {reach} {
     }
     utl::info FLW 175 "$resized drivers of SRAM inputs over $reach um away made drive 4"
 }
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+# The global router follows the edits, so that only the nets they touch get
+# new guides; every other net keeps the guides of the routing stage, which
+# the database holds.
+set_route_layers
+global_route -start_incremental
+isolate_far_clock_sinks $::env(CLOCK_SINK_REACH)
+
+# Repair counts the routing stage's antenna diodes as loads, and on the
+# first run of this stage it split 52 nets over the fanout limit of 8
+# (16 pins at most) into chains of buffers of drive 1; three of them,
+# 1.07 ns in all, lay on the worst path after the edits. Sign-off does not
+# count the diodes (worst fanout 7 on run 8), so the limit is lifted for
+# the edits and set again after them.
+#
+# The flow's own slew and load limits (1.0 ns, 0.2 pF) are eased for the
+# edits to 1.5 ns and sign-off's 0.3 pF. With the flow's limits repair
+# worked on 178 nets of the routed design (33 new buffers, 20 cells
+# resized), and the new buffers' nets, routed afterwards, drove SRAM inputs
+# at up to 1.07 ns of slew against their 0.595 ns (5 pins over, where the
+# routing stage had left 3 at up to 0.68 ns). The SRAMs' own pin limits
+# still bind.
+set_max_fanout 1000 [current_design]
+set_max_transition 1.5 [current_design]
+set_max_capacitance 0.3 [current_design]
+repair_stage 0.05
+
+# Setup is then sized, with no new cells, to 0.1 ns to spare, which the
+# new route takes back in part: after routing again, setup read 0.08 ns
+# below what repair had reached.
+repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
+
+# SRAM inputs' distant weak drivers, the last edit before legalization
 strengthen_sram_drivers 200
+
+# The SDC's fanout limit and the flow's own limits again
 set_max_fanout 8 [current_design]
-set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
-set_max_capacitance $::env(FLOW_MAX_CAPACITANCE) [current_design]
+set_flow_limits
 
 # Resized cells grow in place, so they are freed for legalization too.
 foreach inst $locked {

@@ -19,6 +19,7 @@ proc extract_corners {stem} {
     }
     set ::extracted 1
     set objects $::env(BUILD_DIR)/objects
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     adjust_rc -cc_factor 1.12 -gndc_factor 1.12
     write_spef $objects/${stem}_slow.spef

@@ -37,7 +37,6 @@ write_verilog $build_dir/6_final.v
 # The platform's rules, scaled per corner as sign-off scales them
 # (extract.tcl).
 source [file join [file dirname [info script]] extract.tcl]
-define_process_corner -ext_model_index 0 X
 extract_corners 6_final
 
 set summary $reports/6_final_summary.txt
