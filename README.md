@@ -52,25 +52,26 @@ details are in `runs/10_top_closure.rst`.
   from its own parasitics are estimates; the table gives sign-off's and the
   own checks' figures.
 
-| Target | Specification | Measured (run 10) | Source |
+| Target | Specification | Measured (run 10, flow of commit 11b4b25; open items marked) | Source |
 |---|---|---|---|
 | Setup at 115 MHz (slow) | WNS >= 0 | partition +1.35 ns; top +0.226 ns (func), +6.68 ns (shift); flat +0.226 ns (func), +6.68 ns (shift) | sign-off, own flat timing |
 | Hold (slow and fast) | >= 0 | partition +0.042 ns; top +0.030 ns (fast); flat +0.030 ns (fast), +0.044 ns (slow) | sign-off, own flat timing |
-| Skew over flops, both levels | 0.7 ns | 0.854 ns slow (miss), 0.479 ns fast (flat) | own flat timing |
+| Skew over flops, both levels | 0.7 ns | open: 0.854 ns slow (row `flat_timing`); 0.479 ns fast (flat) | own flat timing |
 | Insertion delay to flops and SRAMs | 5.1 ns | 3.14 ns slow at most (flat) | own flat timing |
+| Slew at SRAM inputs (slow) | 0.595 ns | open: 13 inputs over, worst 1.065 ns (row `fsc_top:electrical`) | sign-off |
 | Static IR drop | 2% top, 1% partition | top 0.22%, partition 0.057% | sign-off |
 | Throughput | 100% | 100% | bench `test=workload` |
 | Pin-to-sum latency | at most 14 + D cycles | 12 cycles at D = 0 | bench `test=workload` |
 | Estimation iteration | at most 10,240 cycles | 8,004 cycles | bench `test=workload` |
 | Partition cells (TAPS = 4) | about 15,000 | 16,093 placed, 15,238 synthesised | sign-off |
 | Partition utilization | 52% | 51.5% | own utilization check |
-| Top cells | about 17,000 | 35,930 synthesised, 37,677 placed (all levels 86,021) | sign-off |
+| Top cells | about 17,000 | open: 35,930 synthesised, 37,677 placed (all levels 86,021; row `top_size`) | sign-off |
 | Scan shift, every chain | flushed on final netlists | 8 top chains and 4 per partition pass; a cut link fails | own scan simulation |
 | Four-state reset | no unknown control output | 0 unknown | own Icarus simulation |
-| RC correlation, stage margins | within 5%, within 0.15 ns | partition misses RC; the top's flow now uses its own fitted values | `runs/08_correlation.rst`, `runs/10_top_closure.rst` |
-| Coverage (CI) | 90% lines and branches | top 96.5% / 95.4%, partition 95.8% / 93.8% | sign-off; CI since commit 8490dbe |
+| RC correlation, stage margins | within 5%, within 0.15 ns | open: the partition misses RC (row `rc_correlation`), margins hold; the top's own values within 5% but Metal5 (+12.9%) | `runs/08_correlation.rst`, repeated by run 10's own checks; `runs/10_top_closure.rst` |
+| Coverage (CI) | 90% lines and branches | top 96.5% / 95.4%, partition 95.8% / 93.8% | sign-off of run 10; in CI since commit 8490dbe |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | sign-off |
-| Power (estimate) | | top 161.3 mW with each partition's 27.18 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
+| Power (estimate) | none stated | top 161.3 mW with each partition's 27.18 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
 
 `TAPS` is 4. A first Yosys synthesis of the partition counted 8,507, 12,903
 and 14,425 cells at 2, 4 and 6 taps; at 4 taps the placed partition holds
