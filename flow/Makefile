@@ -64,7 +64,8 @@ antenna-grt:       $(ANT)/6_1_grt.odb
 antenna-route:     $(ANT)/6_2_route.odb
 antenna-final:     $(ANT)/6_final.gds
 antenna-views:     $(ANT)/views/fsc_antenna.lef \
-                   $(foreach corner,slow typ fast,$(ANT)/views/fsc_antenna_$(corner).lib)
+                   $(foreach corner,slow typ fast,$(ANT)/views/fsc_antenna_$(corner).lib) \
+                   $(ANT)/views/fsc_antenna_clock.txt
 
 # Synthesis
 $(ANT)/synth.hash: $(PLATFORM_DONE) FORCE
@@ -144,6 +145,12 @@ $(ANT_VIEWS)/fsc_antenna.lef: $(ANT)/6_final.odb $(ANT_VIEWER)
 
 $(ANT_VIEWS)/fsc_antenna_%.lib: $(ANT)/6_final.odb $(ANT_VIEWER) $(ANT_SDC)
 	$(ANT_RUN) RUN_SCRIPT=$(ANT_VIEWER) RUN_LOG_NAME_STEM=7_views_$* VIEW=$*
+
+# The flops' clock arrivals behind the clock pin, which the top's ECO
+# balances against its own flops
+$(ANT_VIEWS)/fsc_antenna_clock.txt: $(ANT)/6_final.odb $(ROOT)/flow/fsc_antenna/clock_profile.tcl $(ANT_SDC)
+	$(ANT_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_antenna/clock_profile.tcl RUN_LOG_NAME_STEM=7_clock_profile \
+	    PROFILE_FILE=$@
 
 # Scan flush
 # Every chain of the final netlist must pass, and a copy with one link
@@ -288,9 +295,11 @@ top-scan-sim: $(TOP)/6_final.odb
 # Timing and electrical ECO on the routed database
 # It repairs on the routed design's extracted parasitics and routes the
 # result again; finish.tcl reads its database.
+# The partition's clock profile is hashed as a plain file, as its views are.
 $(TOP)/eco.hash: $(TOP)/6_2_route.odb FORCE
 	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/eco.tcl $(ROOT)/flow/fsc_top/extract.tcl \
-	    $(ROOT)/flow/fsc_top/route_common.tcl $(TOP_REPAIR) $(TOP_STAGE)
+	    $(ROOT)/flow/fsc_top/route_common.tcl $(TOP_CLOCK) $(TOP_REPAIR) $(TOP_STAGE) \
+	    $(ANT_VIEWS)/fsc_antenna_clock.txt
 
 $(TOP)/6_3_eco.odb: $(TOP)/eco.hash
 	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_top/eco.tcl RUN_LOG_NAME_STEM=6_3_eco

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] route_common.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
@@ -81,8 +82,11 @@ proc isolate_far_clock_sinks {reach} {
 # SRAM inputs bind hardest on slew (0.595 ns at the slow corner). In run 10
 # the four worst of 13 over it were driven by drive-1 repeaters that repair
 # had placed 415 to 457 um away, and reached at up to 1.065 ns once routed.
-# Any driver of drive 1 or 2 more than REACH um from the SRAM input that it
-# feeds becomes the drive-4 cell of its family.
+# A trial of this step on run 10's routed database left one input over, at
+# 0.654 ns: its drive-1 driver stood 13 um from the SRAM pin but also drove
+# a buffer and two diodes 330 um away. Any driver of drive 1 or 2 of an
+# SRAM input whose net reaches a load, the SRAM input or another, more than
+# REACH um away becomes the drive-4 cell of its family.
 proc strengthen_sram_drivers {reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -98,15 +102,359 @@ proc strengthen_sram_drivers {reach} {
             if {$driver eq "NULL"} continue
             set cell [$driver getInst]
             if {![regexp {^(sg13g2_\w+)_([12])$} [[$cell getMaster] getName] -> family drive]} continue
-            lassign [$iterm getAvgXY] found x y
             lassign [$driver getAvgXY] found driver_x driver_y
-            if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach * $dbu} continue
+            set far 0
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                lassign [$load getAvgXY] found x y
+                if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
+                    set far 1
+                }
+            }
+            if {!$far} continue
             if {[get_lib_cells -quiet */${family}_4] eq ""} continue
             replace_cell [$cell getName] ${family}_4
             incr resized
         }
     }
-    utl::info FLW 175 "$resized drivers of SRAM inputs over $reach um away made drive 4"
+    utl::info FLW 175 "$resized drivers of SRAM inputs with loads over $reach um away made drive 4"
+}
+
+# ============================================================================
+# Clock balance on extracted parasitics
+# ============================================================================
+# The flat skew over every core_clk flop of both levels is limited to 0.7 ns
+# (Requirements, Targets). Run 10 read 0.854 ns at slow: the
+# earliest were nine partition flops 0.31 ns ahead of the partition's mean
+# (2.136 ns), and the latest two top flops (2.990 ns) whose leaf buffer
+# stood 180 um from its parent, a wire that the placement estimate
+# had put at a fraction of its routed delay. The top's own flops spread from
+# 2.317 ns, and the partitions' flops from 2.136 to 2.52 ns.
+#
+# Top flops later than the top's earliest by more than clock_late_spread
+# ns move to an earlier leaf within CLOCK_SINK_REACH; the partition branch
+# is delayed with trunk buffers against the partition's clock profile (its
+# flops' arrivals behind the clock pin, from its routed database, written
+# by flow/fsc_antenna/clock_profile.tcl).
+set clock_late_spread  0.55
+set clock_trunk_buffer sg13g2_buf_16
+set partition_profile  [file join [file dirname $::env(PARTITION_LEF)] fsc_antenna_clock.txt]
+if {![file exists $partition_profile]} {
+    utl::error FLW 186 "$partition_profile is missing: write the partition's views first"
+}
+#
+# Each flop's arrival is taken midway between its early and late value at
+# the slow corner, as the flat check takes it.
+proc clock_middle {pin} {
+    set early [clock_arrival $pin slow min]
+    set late  [clock_arrival $pin slow max]
+    if {$early eq "" || $late eq ""} {
+        utl::error FLW 176 "no slow clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# The gate or port that a clock net descends from through buffers and
+# inverters, with the inverters' parity: nets of equal origin carry the
+# same clock.
+proc clock_origin {net} {
+    set inverted 0
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set bterms [$net getBTerms]
+            if {[llength $bterms] == 1} {
+                return "port:[[lindex $bterms 0] getName]/$inverted"
+            }
+            return "none:[$net getName]"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {_(buf|inv)_} $master kind]} {
+            return "[$inst getName]/$inverted"
+        }
+        if {[string match *inv* $kind]} {
+            set inverted [expr {1 - $inverted}]
+        }
+        set input NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input $iterm
+            }
+        }
+        if {$input eq "NULL"} {
+            return "none:[$net getName]"
+        }
+        set net [$input getNet]
+    }
+}
+
+# Antenna diodes on clock nets are no sinks, and sign-off counts no fanout
+# to them.
+proc is_diode {inst} {
+    return [string match *antenna* [[$inst getMaster] getName]]
+}
+
+# Top flops later than the top's earliest by more than spread ns move to a
+# leaf net of the same clock origin within reach um that has fewer than
+# fanout loads and whose flops arrive at least margin ns ahead of the
+# moved flop's limit. Returns the top flops' earliest and latest arrival,
+# the moved flops counted at their new leaf's mean.
+proc rehome_late_clock_sinks {spread reach fanout margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    sta::worst_slack_cmd max
+    set arrival [dict create]
+    foreach pin [flop_clock_pins core_clk] {
+        dict set arrival [get_full_name $pin] [clock_middle $pin]
+    }
+    set first [tcl::mathfunc::min {*}[dict values $arrival]]
+    set limit [expr {$first + $spread}]
+
+    # Leaf nets: clock nets driven by a buffer or inverter that clock flops
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {![regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+        set times {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [is_diode [$iterm getInst]]} continue
+            incr loads
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $arrival $name]} {
+                lappend times [dict get $arrival $name]
+            }
+        }
+        if {![llength $times]} continue
+        lassign [$driver getAvgXY] found x y
+        lappend leaves [list $net [clock_origin $net] $loads \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $x $y]
+    }
+
+    set moved 0
+    set kept {}
+    set raised {}
+    set raised_gain [dict create]
+    set last $first
+    foreach name [dict keys $arrival] {
+        set time [dict get $arrival $name]
+        if {$time <= $limit} {
+            set last [expr {max($last, $time)}]
+            continue
+        }
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set net [$iterm getNet]
+        set origin [clock_origin $net]
+        lassign [$iterm getAvgXY] found x y
+        set best {}
+        set best_distance [expr {$reach * $dbu}]
+        for {set index 0} {$index < [llength $leaves]} {incr index} {
+            lassign [lindex $leaves $index] leaf leaf_origin loads mean leaf_x leaf_y
+            if {$leaf eq $net || $leaf_origin ne $origin || $loads >= $fanout} continue
+            if {$mean > $limit - $margin} continue
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            set near {}
+            foreach entry $leaves {
+                lassign $entry leaf leaf_origin loads mean leaf_x leaf_y
+                if {$leaf eq $net || $leaf_origin ne $origin} continue
+                lappend near [list [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}] \
+                    [$leaf getName] $loads [format %.3f $mean]]
+            }
+            foreach entry [lrange [lsort -real -index 0 $near] 0 2] {
+                utl::info FLW 185 "  $name: near leaf [lindex $entry 1], [format %.0f [lindex $entry 0]] um, [lindex $entry 2] loads, flops at [lindex $entry 3] ns"
+            }
+            set leaf_buffer [[$net getFirstOutput] getInst]
+            if {[lsearch -exact $raised $leaf_buffer] >= 0} {
+                set last [expr {max($last, $time - [dict get $raised_gain $leaf_buffer])}]
+                continue
+            }
+            set gain [raise_leaf_buffer $leaf_buffer [expr {$time - $limit + $margin}] $reach $fanout]
+            if {$gain > 0} {
+                lappend raised $leaf_buffer
+                dict set raised_gain $leaf_buffer $gain
+                set last [expr {max($last, $time - $gain)}]
+                continue
+            }
+            lappend kept [format "%s %.3f" $name $time]
+            set last [expr {max($last, $time)}]
+            continue
+        }
+        lassign [lindex $leaves $best] leaf leaf_origin loads mean
+        $iterm disconnect
+        $iterm connect $leaf
+        lset leaves $best 2 [expr {$loads + 1}]
+        utl::info FLW 177 [format "%s at %.3f ns moved to %s (flops at %.3f ns, %.0f um away)" \
+            $name $time [$leaf getName] $mean [expr {$best_distance / double($dbu)}]]
+        set last [expr {max($last, $mean)}]
+        incr moved
+    }
+    utl::info FLW 178 [format "top flops over %.3f ns: %d moved to earlier leaves, %d leaf buffers fed earlier, %d left: %s" \
+        $limit $moved [llength $raised] [llength $kept] [join $kept {, }]]
+    return [list $first $last]
+}
+
+# A leaf buffer whose flops are late, with no earlier leaf in reach, takes
+# its input from a clock net of the same origin whose driver lies within
+# reach um and switches at least need ns before the buffer's input does
+# (0.05 ns allowed for the new wire). Of those, the latest serves, so that
+# the flops are not made the earliest instead: on run 10's routed top the
+# nearest such net switched 0.71 ns ahead, and took the two flops from
+# 2.97 to 2.17 ns, ahead of every other top flop. Returns the estimated
+# gain (ns), or 0 where no net serves.
+proc raise_leaf_buffer {buffer need reach fanout} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set input [$buffer findITerm A]
+    set old_net [$input getNet]
+    set origin [clock_origin $old_net]
+    set input_time [clock_middle [sta_pin $input]]
+    lassign [$input getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    set best_time -1e9
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net eq $old_net} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {![regexp {_buf_} [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $reach * $dbu} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
+                incr loads
+            }
+        }
+        if {$loads >= $fanout || [clock_origin $net] ne $origin} continue
+        set time [clock_middle [sta_pin $driver]]
+        if {$time + 0.05 > $input_time - $need || $time <= $best_time} continue
+        set best $net
+        set best_distance $distance
+        set best_time $time
+    }
+    if {$best eq ""} {
+        utl::info FLW 187 [format "%s: no clock net in %d um switches %.3f ns ahead of its input" \
+            [$buffer getName] $reach $need]
+        return 0
+    }
+    $input disconnect
+    $input connect $best
+    set gain [expr {$input_time - $best_time - 0.05}]
+    utl::info FLW 188 [format "%s input moved from %s to %s (%.0f um away): input at %.3f ns, new driver at %.3f ns" \
+        [$buffer getName] [$old_net getName] [$best getName] [expr {$best_distance / double($dbu)}] \
+        $input_time $best_time]
+    return $gain
+}
+
+# The partitions' flops lie at their clock pin's arrival plus the span
+# that their own routed tree gives (the partition's clock profile). The
+# partition branch is delayed, a trunk buffer at a time at its head, until
+# the partitions' earliest flops come within tolerance of the top's
+# earliest, so long as their latest stay ahead of the top's latest.
+# Interface paths have room for it: on run 10 at slow, setup from the
+# partitions' outputs was 1.94 ns and into their inputs 2.94 ns, and hold
+# into their inputs 0.297 ns at fast.
+proc read_partition_profile {file_name} {
+    set file [open $file_name]
+    set text [read $file]
+    close $file
+    if {![regexp {flops (\d+) first (-?[0-9.]+) mean (-?[0-9.]+) last (-?[0-9.]+)} $text -> count first mean last]} {
+        utl::error FLW 179 "no profile line in $file_name"
+    }
+    return [list $first $last]
+}
+
+proc partition_pins_of {clock_port} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "fsc_antenna"} continue
+        lappend pins [get_pins [$inst getName]/$clock_port]
+    }
+    if {[llength $pins] != 4} {
+        utl::error FLW 180 "[llength $pins] partition clock pins found, not 4"
+    }
+    return $pins
+}
+
+# The deepest buffer that all partition pins descend from and no other sink
+proc partition_branch_head {pins} {
+    set chains {}
+    foreach pin $pins {
+        set chain {}
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while 1 {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {![regexp {_buf_} [[$inst getMaster] getName]]} break
+            lappend chain $inst
+            set net [[$inst findITerm A] getNet]
+        }
+        lappend chains $chain
+    }
+    set head ""
+    foreach inst [lindex $chains 0] {
+        set common 1
+        foreach chain $chains {
+            if {[lsearch -exact $chain $inst] < 0} {
+                set common 0
+            }
+        }
+        if {$common} {
+            set head $inst
+            break
+        }
+    }
+    if {$head eq ""} {
+        utl::error FLW 181 "no buffer common to the partition clock pins"
+    }
+    # Every sink below it must be a partition pin
+    set nets [list [[$head findITerm X] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "fsc_antenna" || [is_diode $inst]} continue
+            if {![regexp {_buf_} [[$inst getMaster] getName]]} {
+                utl::error FLW 182 "[$head getName] also clocks [$inst getName]"
+            }
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+    return $head
+}
+
+proc align_partition_clock {profile_file top_first top_last master_name tolerance} {
+    lassign [read_partition_profile $profile_file] span_first span_last
+    set pins [partition_pins_of core_clk]
+    set head [partition_branch_head $pins]
+    for {set round 1} {$round <= 6} {incr round} {
+        sta::worst_slack_cmd max
+        set middles [lmap pin $pins {clock_middle $pin}]
+        set first [expr {[tcl::mathfunc::min {*}$middles] + $span_first}]
+        set last  [expr {[tcl::mathfunc::max {*}$middles] + $span_last}]
+        set skew  [expr {max($top_last, $last) - min($top_first, $first)}]
+        utl::info FLW 183 [format "partition balance %d: top flops %.3f to %.3f, partition flops %.3f to %.3f, skew %.3f ns" \
+            $round $top_first $top_last $first $last $skew]
+        if {$first >= $top_first - $tolerance} break
+        set step [expr {$top_first - $first}]
+        if {$last + $step > $top_last} {
+            utl::info FLW 184 "partition flops would pass the top's latest: no more delay"
+            break
+        }
+        set head [delay_branch clock_partition_eco_$round $master_name $head]
+    }
 }
 
 set locked {}
@@ -122,6 +470,9 @@ foreach inst [$block getInsts] {
 set_route_layers
 global_route -start_incremental
 isolate_far_clock_sinks $::env(CLOCK_SINK_REACH)
+set top_span [rehome_late_clock_sinks $clock_late_spread $::env(CLOCK_SINK_REACH) \
+    $::env(CTS_CLUSTER_SIZE) 0.1]
+align_partition_clock $partition_profile {*}$top_span $clock_trunk_buffer 0.05
 
 # Repair counts the routing stage's antenna diodes as loads, and on the
 # first run of this stage it split 52 nets over the fanout limit of 8
@@ -150,9 +501,10 @@ repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
 # SRAM inputs' distant weak drivers, the last edit before legalization
 strengthen_sram_drivers 200
 
-# The SDC's fanout limit and the flow's own limits again
+# The SDC's fanout limit and the flow's own limits again (config.mk)
 set_max_fanout 8 [current_design]
-set_flow_limits
+set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
+set_max_capacitance $::env(FLOW_MAX_CAPACITANCE) [current_design]
 
 # Resized cells grow in place, so they are freed for legalization too.
 foreach inst $locked {

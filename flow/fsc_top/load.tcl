@@ -43,8 +43,5 @@ source $::env(SET_RC_TCL)
 source $::env(TOP_RC_TCL)
 
 # The flow's own slew and load limits on data nets (config.mk)
-proc set_flow_limits {} {
-    set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
-    set_max_capacitance $::env(FLOW_MAX_CAPACITANCE) [current_design]
-}
-set_flow_limits
+set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
+set_max_capacitance $::env(FLOW_MAX_CAPACITANCE) [current_design]
