@@ -198,9 +198,10 @@ the three cases below were found and fixed.
 
 The findings whose cover is the first clock trees and routing were judged
 on run 8 (``runs/index.rst``), the top's first routed layout, and again on
-run 10, one ``make signoff`` that rebuilt both levels. The table gives the
-result of each one on run 10 where it ran, with sign-off's and the flat
-timing's figures.
+run 10, one ``make signoff`` that rebuilt both levels, and run 11, which
+took run 10's routed top through a new ECO. The table gives the result of
+each one on run 10 where it ran, or on run 11 where it says so, with
+sign-off's and the flat timing's figures.
 
 .. list-table::
    :header-rows: 1
@@ -220,12 +221,15 @@ timing's figures.
      - The trunk of ``sg13g2_buf_16`` is built by script, 18 buffers and 5
        more that balance the partitions, and the tree builder works only
        below the top's tap. Flat over both levels in run 10, insertion to
-       every flop and SRAM is 3.14 ns at most at the slow corner (limit
-       5.1), but the skew over flops is 0.854 ns (limit 0.7): the
-       partitions' flops arrive earliest, 2.136 ns, and two top flops
-       behind the ECO's far-sink buffers latest, 2.990 ns. At the fast
-       corner the skew is 0.479 ns.
-     - insertion met; skew not met at the slow corner
+       every flop and SRAM was 3.14 ns at most at the slow corner (limit
+       5.1), but the skew over flops was 0.854 ns (limit 0.7): nine
+       partition flops arrived at 2.136 ns, and two top flops, behind a
+       leaf buffer 180 um from its parent, at 2.990 ns. The ECO now
+       balances the tree on extracted parasitics (one leaf buffer fed from
+       an earlier net, three trunk buffers ahead of the partition branch).
+       Run 11: skew 0.440 ns at slow and 0.245 ns at fast, insertion
+       2.89 ns at slow.
+     - met (run 11)
    * - DR-11
      - Every SRAM clock pin is fed ahead of the top's flops, by 0.76 to
        0.90 ns at the slow corner and 0.35 to 0.41 ns at the fast corner
@@ -234,7 +238,7 @@ timing's figures.
        SRAM inputs included.
      - met
    * - DR-12
-     - The top holds 37,677 placed cells in run 10 (35,930 synthesised
+     - The top holds 37,680 placed cells in run 11 (37,677 in run 10; 35,930 synthesised
        with ABC's area script, 37,062 with its speed script in run 8)
        against about 20,000 budgeted, because the FFT engine is about twice
        its planned size.

@@ -7,7 +7,8 @@ Run record
 
 Each run below was made from the committed sources at the commit it names,
 with the flow's thread count pinned (8 threads for the partition and for
-run 8, 6 for the top's placement runs 3 and 4; run 10 as its record says). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the
+run 8, 6 for the top's placement runs 3 and 4; runs 10 and 11 as their
+records say). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the
 specification's uncertainty and scan flops in. Before the clock tree the
 clocks are ideal and wires are placement estimates, so every placed figure
 is an estimate. The top's figures use the partition's views written from its
@@ -29,6 +30,8 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 9      fsc_top      glob. route  -1.17        -56.28    -0.00      1           not run    not taken   `10_top_closure.rst`_
 10     fsc_antenna  sign-off     +1.35        0.00      +0.042     0           0          16,093      `10_top_closure.rst`_
 10     fsc_top      sign-off     +0.226       0.00      +0.030     0           0          37,677      `10_top_closure.rst`_
+11     fsc_antenna  sign-off     +1.35        0.00      +0.042     0           0          16,093      `11_clock_balance.rst`_
+11     fsc_top      sign-off     +0.099       0.00      +0.028     0           0          37,680      `11_clock_balance.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -36,7 +39,8 @@ the partitions. Run 8's overflow is that of the top's first global route,
 which the detailed route cleared. Run 9's figures are the flow's estimate
 on its last global route (commit 1d4ea3a); with TopMetal1 at full capacity
 the same stage read -0.55 ns (commit 3fab707, as in run 10). Run 10's
-figures are sign-off's. Hold at the partition is before the clock tree, where every
+figures are sign-off's, and so are run 11's (run 10's partition and routed
+top, with the ECO of commit 62dae59). Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
 database.
@@ -48,6 +52,7 @@ database.
 .. _05_antenna_pass.rst: 05_antenna_pass.rst
 .. _09_top_route.rst: 09_top_route.rst
 .. _10_top_closure.rst: 10_top_closure.rst
+.. _11_clock_balance.rst: 11_clock_balance.rst
 
 The RC correlation and stage-margin figures of the signed-off partition are
 in `08_correlation.rst`_.
@@ -61,6 +66,6 @@ The placed partition (SRAMs along the north edge, pins on the west, east and
 south edges) is ``fsc_antenna_place.png``, and the placed top (four partitions
 along the west side, SRAM pairs against the east edge) is
 ``fsc_top_place.png``; the routed partition of run 5 is
-``fsc_antenna_final.png``, and the routed top of run 10 is
-``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 10
+``fsc_antenna_final.png``, and the routed top of run 11 is
+``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 11
 by ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

@@ -13,63 +13,60 @@ host link.
 
 ![Routed top level](runs/fsc_top_final.png)
 
-The picture is the routed top of run 10 (`runs/index.rst`): the four
+The picture is the routed top of run 11 (`runs/index.rst`): the four
 partitions along the west side, the top's logic column, and the SRAM pairs
 against the east edge with their channels.
 
 ## Status
 
-The design is not signed off yet. Every figure below comes from run 10,
-`make signoff` in a clean clone, which rebuilt both levels from the RTL to
-GDS, ran `signoff` in full on both and then the project's own checks, with
-the flow of commit 11b4b25. It took two invocations, the second reusing the
-first one's stages up to the detailed route by their content hashes; the
-details are in `runs/10_top_closure.rst`.
+Both levels are signed off. The figures below come from run 11, `make
+signoff` in a clean clone at commit fe33202 (flow of commit 62dae59),
+which reused run 10's stages up to the top's detailed route by their content
+hashes, ran the top's ECO, finish and GDS anew, `signoff` in full on both
+levels and the project's own checks; `runs/11_clock_balance.rst` has the
+details.
 
 - `fsc_antenna`: SIGNOFF PASS (28 checks passed).
-- `fsc_top`: not signed off. Within `make signoff`, SIGNOFF FAIL with 27
-  checks passed. Setup and hold are met in
-  both modes at every corner (setup +0.226 ns at the slow corner, hold
-  +0.030 ns at the fast one), and so are DRC, LVS, routing, antennas,
-  parasitics, the grid and IR drop, clocks, equivalence with the RTL and the
-  synthesised netlist, the bench, gate-level simulation, coverage and
-  mutants. Open: 13 SRAM inputs over their 0.595 ns slew limit (worst
-  1.065 ns), pending as `fsc_top:electrical`. The ECO has since learnt to
-  size the distant weak drivers of SRAM inputs (commit dd211d7); a trial
-  on run 10's routed database left one input at 0.65 ns, and it has not
-  been through `make signoff` yet. The two failed checks were the
-  run's bookkeeping: `slack` failed only because the pending list still held
-  a row for it, and `record` because `runs/signoff.csv` held run 8's
-  figures. With both brought up to date (commit 0c7e6d9 and the run's
-  `--record`), a second whole sign-off of the same layout ended in SIGNOFF
-  OPEN: 28 checks passed, electrical open.
-- Own checks: flat setup and hold across both levels are met, insertion
-  delay is met, the scan flush passes on every chain of both levels and
-  fails on a cut one, the four-state reset simulation shows no unknown
-  control output, the partition's utilization is 51.5%. The flat skew over
-  flops misses at the slow corner: 0.854 ns against 0.7 (row `flat_timing`).
-- What is open stands in `signoff/pending`. Figures that the flow makes
-  from its own parasitics are estimates; the table gives sign-off's and the
-  own checks' figures.
+- `fsc_top`: SIGNOFF PASS on the record run: a second whole sign-off of
+  run 11's layout with `--record`, which wrote its figures to
+  `runs/signoff.csv`. Within `make signoff` the top passed 29 checks and
+  failed `record` alone, whose file still held run 10's figures. Setup and
+  hold are met in both modes at every corner (setup +0.099 ns at the slow
+  corner, hold +0.028 ns at the fast one), every SRAM input is within its
+  slew limit (worst 0.518 ns against 0.595 at slow), and DRC, LVS, routing,
+  antennas, parasitics, the grid and IR drop, clocks, equivalence, the
+  bench, gate-level simulation, coverage and mutants pass.
+- Own checks: flat setup, hold, skew (0.440 ns slow, 0.245 ns fast) and
+  insertion delay across both levels are met, the scan flush passes on every
+  chain of both levels and fails on a cut one, the four-state reset
+  simulation shows no unknown control output, the partition's utilization
+  is 51.5%. The partition's RC correlation fails (row `rc_correlation`),
+  so `make signoff` ends with an error from that check alone.
+- Open, in `signoff/pending`: `rc_correlation` and `top_size` (35,930
+  synthesised cells against about 17,000, design review DR-12). Commit
+  f5d6034, after run 11, puts the correlation check's fitted wire values
+  into the partition's flow; it has not been built, and it rebuilds both
+  levels. Figures that the flow makes from its own parasitics are
+  estimates; the table gives sign-off's and the own checks' figures.
 
-| Target | Specification | Measured (run 10, flow of commit 11b4b25; open items marked) | Source |
+| Target | Specification | Measured (run 11, flow of commit 62dae59; open items marked) | Source |
 |---|---|---|---|
-| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.35 ns; top +0.226 ns (func), +6.68 ns (shift); flat +0.226 ns (func), +6.68 ns (shift) | sign-off, own flat timing |
-| Hold (slow and fast) | >= 0 | partition +0.042 ns; top +0.030 ns (fast); flat +0.030 ns (fast), +0.044 ns (slow) | sign-off, own flat timing |
-| Skew over flops, both levels | 0.7 ns | open: 0.854 ns slow (row `flat_timing`); 0.479 ns fast (flat) | own flat timing |
-| Insertion delay to flops and SRAMs | 5.1 ns | 3.14 ns slow at most (flat) | own flat timing |
-| Slew at SRAM inputs (slow) | 0.595 ns | open: 13 inputs over, worst 1.065 ns (row `fsc_top:electrical`) | sign-off |
+| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.35 ns; top +0.099 ns (func), +6.67 ns (shift); flat +0.099 ns (func), +6.67 ns (shift) | sign-off, own flat timing |
+| Hold (slow and fast) | >= 0 | partition +0.042 ns; top +0.028 ns (fast); flat +0.028 ns (fast), +0.049 ns (slow) | sign-off, own flat timing |
+| Skew over flops, both levels | 0.7 ns | 0.440 ns slow, 0.245 ns fast (flat) | own flat timing |
+| Insertion delay to flops and SRAMs | 5.1 ns | 2.89 ns slow at most (flat) | own flat timing |
+| Slew at SRAM inputs | 0.595 ns slow, 0.476 ns typical | 0.518 ns slow, 0.304 ns typical at worst | sign-off |
 | Static IR drop | 2% top, 1% partition | top 0.22%, partition 0.057% | sign-off |
 | Throughput | 100% | 100% | bench `test=workload` |
 | Pin-to-sum latency | at most 14 + D cycles | 12 cycles at D = 0 | bench `test=workload` |
 | Estimation iteration | at most 10,240 cycles | 8,004 cycles | bench `test=workload` |
 | Partition cells (TAPS = 4) | about 15,000 | 16,093 placed, 15,238 synthesised | sign-off |
 | Partition utilization | 52% | 51.5% | own utilization check |
-| Top cells | about 17,000 | open: 35,930 synthesised, 37,677 placed (all levels 86,021; row `top_size`) | sign-off |
+| Top cells | about 17,000 | open: 35,930 synthesised, 37,680 placed (row `top_size`) | sign-off |
 | Scan shift, every chain | flushed on final netlists | 8 top chains and 4 per partition pass; a cut link fails | own scan simulation |
 | Four-state reset | no unknown control output | 0 unknown | own Icarus simulation |
-| RC correlation, stage margins | within 5%, within 0.15 ns | open: the partition misses RC (row `rc_correlation`), margins hold; the top's own values within 5% but Metal5 (+12.9%) | `runs/08_correlation.rst`, repeated by run 10's own checks; `runs/10_top_closure.rst` |
-| Coverage (CI) | 90% lines and branches | top 96.5% / 95.4%, partition 95.8% / 93.8% | sign-off of run 10; in CI since commit 8490dbe |
+| RC correlation, stage margins | within 5%, within 0.15 ns | open: the partition misses RC (row `rc_correlation`), margins hold; the top's own values within 5% but Metal5 (+12.9%) | own checks of run 11; the top's in `runs/10_top_closure.rst` |
+| Coverage (CI) | 90% lines and branches | top 96.5% / 95.4%, partition 95.8% / 93.8% | sign-off of run 11; in CI since commit 8490dbe |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | sign-off |
 | Power (estimate) | none stated | top 161.3 mW with each partition's 27.18 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
 
@@ -82,10 +79,11 @@ planned size, mostly in the FFT engine.
 ## RTL freeze
 
 The RTL is frozen at commit 368e193, the last change under `rtl/`; every
-run since, runs 7 to 10 among them, was built from it. Later RTL changes
-need a reason from a report, a review or a failing test. Run 10 called for
-none: the top's setup miss of run 8 was closed in the flow (the top's own
-wire parasitics, full TopMetal1 capacity over the SRAMs, and the ECO).
+run since, runs 7 to 11 among them, was built from it. Later RTL changes
+need a reason from a report, a review or a failing test. Runs 10 and 11
+called for none: the top's setup miss of run 8, its SRAM input slews and
+the flat skew were closed in the flow (the top's own wire parasitics, full
+TopMetal1 capacity over the SRAMs, and the ECO).
 
 The outline follows from the signed-off partition: 226,452 um2 of cells and
 200,139 um2 of SRAMs (two macros) at 52% give 820,400 um2, which the
