@@ -23,22 +23,12 @@ proc read_physical_views {} {
     }
 }
 
-# The platform's wire and via values, then the level's own (LEVEL_RC_TCL,
-# fitted to its extraction by scripts/rc_correlation.tcl)
-proc read_wire_rc {} {
-    source $::env(SET_RC_TCL)
-    if {![info exists ::env(LEVEL_RC_TCL)] || ![file readable $::env(LEVEL_RC_TCL)]} {
-        utl::error FLW 12 "LEVEL_RC_TCL names no readable file of the level's wire values"
-    }
-    source $::env(LEVEL_RC_TCL)
-}
-
 # Reads a stage's database with its libraries, constraints and wire models.
 proc read_stage {database} {
     read_libraries
     read_db $database
     read_constraints $::env(SDC_FILE)
-    read_wire_rc
+    source $::env(SET_RC_TCL)
 }
 
 # Any STA warning while the SDC is read (an object that matches nothing, an

@@ -12,8 +12,6 @@ exec env CORRELATION_ARGS="$*" openroad -exit -no_init -no_splash -threads 1 "$0
 #     fails every check as unable to run and exits 1.
 #   scripts/rc_correlation.tcl wire_rc=build/platform/ihp-sg13g2/rcx_patterns.rules
 #     fails every check as unable to run (the rules are no Tcl) and exits 1.
-#   scripts/rc_correlation.tcl level_rc=build/none.tcl
-#     fails every check as unable to run (missing input) and exits 1.
 #   scripts/rc_correlation.tcl rc_limit=1.0
 #     turns 'CHECK fsc_antenna_rc_cap_Metal2 1.95 5.00 PASS' into FAIL.
 
@@ -32,7 +30,7 @@ set setting(wns_limit)  0.15
 set setting(out)        build/ownchecks/correlation
 
 set arguments [expr {[info exists ::env(CORRELATION_ARGS)] ? $::env(CORRELATION_ARGS) : ""}]
-set known [concat [array names setting] database wire_rc level_rc rules signoff layers]
+set known [concat [array names setting] database wire_rc rules signoff layers]
 foreach argument $arguments {
     if {![regexp {^([a-z_]+)=(.+)$} $argument -> name value] || $name ni $known} {
         puts "ERROR: unknown setting '$argument'"
@@ -58,7 +56,6 @@ if {![info exists level_layers($level)]} {
 foreach {name value} [list \
         database build/$level/6_final.odb \
         wire_rc  $setting(platform)/setRC.tcl \
-        level_rc flow/$level/set_rc.tcl \
         rules    $setting(platform)/rcx_patterns.rules \
         signoff  build/signoff/$level \
         layers   [join $level_layers($level) ,]] {
@@ -135,7 +132,7 @@ if {[catch {
         lappend sram_libraries $setting(platform)/lib/${sram}_$corner.lib
     }
     foreach path [concat $cell_library $sram_libraries $setting(database) $setting(wire_rc) \
-            $setting(level_rc) $setting(rules) constraints/$level.sdc $corner_spef] {
+            $setting(rules) constraints/$level.sdc $corner_spef] {
         if {![file readable $path]} {
             cannot_run "missing input $path"
         }
@@ -167,10 +164,7 @@ if {[catch {
     set ::clock_tree_built 1
     read_constraints constraints/$level.sdc
     set_propagated_clock [all_clocks]
-    # The flow's values: the platform's, then the level's own, as each
-    # stage of the level sources them
     source $setting(wire_rc)
-    source $setting(level_rc)
     set scene [sta::find_scene slow]
 
     # ============================================================================

@@ -12,7 +12,7 @@ read_physical_views
 read_verilog $::env(BUILD_DIR)/1_synth.v
 link_design $::env(DESIGN_NAME)
 read_constraints $::env(SDC_FILE)
-read_wire_rc
+source $::env(SET_RC_TCL)
 
 # Buffers that ABC sized for its own wire model; repair sizes them afresh
 # from placement.
