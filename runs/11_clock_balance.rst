@@ -146,6 +146,6 @@ are signed off on run 11's layouts.
 ======
 
 * ``rc_correlation``: unchanged partition. Commit f5d6034, after this run,
-  puts the check's fitted values into the partition flow; it has not been
-  built.
+  put the check's fitted values into the partition flow; run 12 built it,
+  and it was reverted (``12_partition_rc.rst``).
 * ``top_size``: 35,930 synthesised cells against about 17,000.

@@ -32,6 +32,8 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 10     fsc_top      sign-off     +0.226       0.00      +0.030     0           0          37,677      `10_top_closure.rst`_
 11     fsc_antenna  sign-off     +1.35        0.00      +0.042     0           0          16,093      `11_clock_balance.rst`_
 11     fsc_top      sign-off     +0.099       0.00      +0.028     0           0          37,680      `11_clock_balance.rst`_
+12     fsc_antenna  sign-off     +1.67        0.00      +0.080     0           0          16,056      `12_partition_rc.rst`_
+12     fsc_top      sign-off     -0.407       -0.48     not kept   0           not run    not kept    `12_partition_rc.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -40,7 +42,10 @@ which the detailed route cleared. Run 9's figures are the flow's estimate
 on its last global route (commit 1d4ea3a); with TopMetal1 at full capacity
 the same stage read -0.55 ns (commit 3fab707, as in run 10). Run 10's
 figures are sign-off's, and so are run 11's (run 10's partition and routed
-top, with the ECO of commit 62dae59). Hold at the partition is before the clock tree, where every
+top, with the ECO of commit 62dae59). Run 12 (commit f5d6034, since
+reverted) rebuilt both levels with fitted wire values in the partition's
+flow; its top figures are sign-off's setup check, stopped before the other
+checks had run. Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
 database.
@@ -53,6 +58,7 @@ database.
 .. _09_top_route.rst: 09_top_route.rst
 .. _10_top_closure.rst: 10_top_closure.rst
 .. _11_clock_balance.rst: 11_clock_balance.rst
+.. _12_partition_rc.rst: 12_partition_rc.rst
 
 The RC correlation and stage-margin figures of the signed-off partition are
 in `08_correlation.rst`_.

@@ -43,11 +43,14 @@ details.
   is 51.5%. The partition's RC correlation fails (row `rc_correlation`),
   so `make signoff` ends with an error from that check alone.
 - Open, in `signoff/pending`: `rc_correlation` and `top_size` (35,930
-  synthesised cells against about 17,000, design review DR-12). Commit
-  f5d6034, after run 11, puts the correlation check's fitted wire values
-  into the partition's flow; it has not been built, and it rebuilds both
-  levels. Figures that the flow makes from its own parasitics are
-  estimates; the table gives sign-off's and the own checks' figures.
+  synthesised cells against about 17,000, design review DR-12). Run 12
+  rebuilt both levels with the correlation check's fitted wire values in
+  the partition's flow (commit f5d6034): the partition improved (setup
+  +1.67 ns, hold +0.080 ns), but the top missed setup by 0.407 ns in the
+  FFT engine's multiplier, and the check's WNS estimate still failed, so
+  the change was reverted (`runs/12_partition_rc.rst`). Figures that the
+  flow makes from its own parasitics are estimates; the table gives
+  sign-off's and the own checks' figures.
 
 | Target | Specification | Measured (run 11, flow of commit 62dae59; open items marked) | Source |
 |---|---|---|---|
