@@ -139,16 +139,18 @@ $(ANT)/6_final.gds: $(ANT)/6_final.odb
 # own.
 ANT_VIEWS  := $(ANT)/views
 ANT_VIEWER := $(ROOT)/flow/fsc_antenna/views.tcl
+ANT_UNDRIVEN := $(ROOT)/flow/fsc_antenna/undriven_sdc.tcl
 
-$(ANT_VIEWS)/fsc_antenna.lef: $(ANT)/6_final.odb $(ANT_VIEWER)
+$(ANT_VIEWS)/fsc_antenna.lef: $(ANT)/6_final.odb $(ANT_VIEWER) $(ANT_UNDRIVEN)
 	$(ANT_RUN) RUN_SCRIPT=$(ANT_VIEWER) RUN_LOG_NAME_STEM=7_views_lef VIEW=lef
 
-$(ANT_VIEWS)/fsc_antenna_%.lib: $(ANT)/6_final.odb $(ANT_VIEWER) $(ANT_SDC)
+$(ANT_VIEWS)/fsc_antenna_%.lib: $(ANT)/6_final.odb $(ANT_VIEWER) $(ANT_UNDRIVEN) $(ANT_SDC)
 	$(ANT_RUN) RUN_SCRIPT=$(ANT_VIEWER) RUN_LOG_NAME_STEM=7_views_$* VIEW=$*
 
 # The flops' clock arrivals behind the clock pin, which the top's ECO
 # balances against its own flops
-$(ANT_VIEWS)/fsc_antenna_clock.txt: $(ANT)/6_final.odb $(ROOT)/flow/fsc_antenna/clock_profile.tcl $(ANT_SDC)
+$(ANT_VIEWS)/fsc_antenna_clock.txt: $(ANT)/6_final.odb $(ROOT)/flow/fsc_antenna/clock_profile.tcl \
+                                    $(ANT_UNDRIVEN) $(ANT_SDC)
 	$(ANT_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_antenna/clock_profile.tcl RUN_LOG_NAME_STEM=7_clock_profile \
 	    PROFILE_FILE=$@
 
