@@ -24,7 +24,10 @@ signoff` in a clean clone at commit fe33202 (flow of commit 62dae59),
 which reused run 10's stages up to the top's detailed route by their content
 hashes, ran the top's ECO, finish and GDS anew, `signoff` in full on both
 levels and the project's own checks; `runs/11_clock_balance.rst` has the
-details.
+details. The flow on main differs from that commit's only by commit
+3712c7c, which moved the partition's SDC copy into one procedure; the
+partition's views, clock profile and SDC copies written again by it from
+run 11's partition were identical.
 
 - `fsc_antenna`: SIGNOFF PASS (28 checks passed).
 - `fsc_top`: SIGNOFF PASS on the record run: a second whole sign-off of
