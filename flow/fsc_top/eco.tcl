@@ -195,6 +195,17 @@ proc is_diode {inst} {
     return [string match *antenna* [[$inst getMaster] getName]]
 }
 
+# A net's loads as sign-off counts its fanout: input pins other than diodes
+proc fanout_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
 # Top flops later than the top's earliest by more than spread ns move to a
 # leaf net of the same clock origin within reach um that has fewer than
 # fanout loads and whose flops arrive at least margin ns ahead of the
@@ -219,10 +230,8 @@ proc rehome_late_clock_sinks {spread reach fanout margin} {
         if {$driver eq "NULL"} continue
         if {![regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
         set times {}
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [is_diode [$iterm getInst]]} continue
-            incr loads
+        set loads [fanout_loads $net]
+        foreach iterm $loads {
             set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             if {[dict exists $arrival $name]} {
                 lappend times [dict get $arrival $name]
@@ -230,14 +239,13 @@ proc rehome_late_clock_sinks {spread reach fanout margin} {
         }
         if {![llength $times]} continue
         lassign [$driver getAvgXY] found x y
-        lappend leaves [list $net [clock_origin $net] $loads \
+        lappend leaves [list $net [clock_origin $net] [llength $loads] \
             [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $x $y]
     }
 
     set moved 0
     set kept {}
-    set raised {}
-    set raised_gain [dict create]
+    set raised [dict create]
     set last $first
     foreach name [dict keys $arrival] {
         set time [dict get $arrival $name]
@@ -272,15 +280,19 @@ proc rehome_late_clock_sinks {spread reach fanout margin} {
             foreach entry [lrange [lsort -real -index 0 $near] 0 2] {
                 utl::info FLW 185 "  $name: near leaf [lindex $entry 1], [format %.0f [lindex $entry 0]] um, [lindex $entry 2] loads, flops at [lindex $entry 3] ns"
             }
+            # Only a buffer or inverter can take its input from another net:
+            # a flop clocked straight from a clock gate stays.
             set leaf_buffer [[$net getFirstOutput] getInst]
-            if {[lsearch -exact $raised $leaf_buffer] >= 0} {
-                set last [expr {max($last, $time - [dict get $raised_gain $leaf_buffer])}]
+            if {[dict exists $raised $leaf_buffer]} {
+                set last [expr {max($last, $time - [dict get $raised $leaf_buffer])}]
                 continue
             }
-            set gain [raise_leaf_buffer $leaf_buffer [expr {$time - $limit + $margin}] $reach $fanout]
+            set gain 0
+            if {[regexp {_(buf|inv)_} [[$leaf_buffer getMaster] getName]]} {
+                set gain [raise_leaf_buffer $leaf_buffer [expr {$time - $limit + $margin}] $reach $fanout]
+            }
             if {$gain > 0} {
-                lappend raised $leaf_buffer
-                dict set raised_gain $leaf_buffer $gain
+                dict set raised $leaf_buffer $gain
                 set last [expr {max($last, $time - $gain)}]
                 continue
             }
@@ -298,7 +310,7 @@ proc rehome_late_clock_sinks {spread reach fanout margin} {
         incr moved
     }
     utl::info FLW 178 [format "top flops over %.3f ns: %d moved to earlier leaves, %d leaf buffers fed earlier, %d left: %s" \
-        $limit $moved [llength $raised] [llength $kept] [join $kept {, }]]
+        $limit $moved [dict size $raised] [llength $kept] [join $kept {, }]]
     return [list $first $last]
 }
 
@@ -329,13 +341,7 @@ proc raise_leaf_buffer {buffer need reach fanout} {
         lassign [$driver getAvgXY] found driver_x driver_y
         set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
         if {$distance > $reach * $dbu} continue
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
-                incr loads
-            }
-        }
-        if {$loads >= $fanout || [clock_origin $net] ne $origin} continue
+        if {[llength [fanout_loads $net]] >= $fanout || [clock_origin $net] ne $origin} continue
         set time [clock_middle [sta_pin $driver]]
         if {$time + 0.05 > $input_time - $need || $time <= $best_time} continue
         set best $net
@@ -422,10 +428,9 @@ proc partition_branch_head {pins} {
     set nets [list [[$head findITerm X] getNet]]
     while {[llength $nets]} {
         set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
+        foreach iterm [fanout_loads $net] {
             set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] eq "fsc_antenna" || [is_diode $inst]} continue
+            if {[[$inst getMaster] getName] eq "fsc_antenna"} continue
             if {![regexp {_buf_} [[$inst getMaster] getName]]} {
                 utl::error FLW 182 "[$head getName] also clocks [$inst getName]"
             }
