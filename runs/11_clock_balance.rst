@@ -142,6 +142,13 @@ figures and passed every check it judged::
 Together with the partition's SIGNOFF PASS in ``make signoff``, both levels
 are signed off on run 11's layouts.
 
+Commit 7ceef56, after this run, tidied the ECO's clock balance (one load
+count, one record of the buffers fed earlier, no rewiring of a clock
+gate's output). ``make -f flow/Makefile top-final`` in the same clone then
+ran the ECO again on run 11's routed top: the same tool lines, and a
+``6_3_eco.odb`` with the same MD5 sum as run 11's, so the finish stage was
+up to date by its hash.
+
 5 Open
 ======
 

@@ -24,10 +24,12 @@ signoff` in a clean clone at commit fe33202 (flow of commit 62dae59),
 which reused run 10's stages up to the top's detailed route by their content
 hashes, ran the top's ECO, finish and GDS anew, `signoff` in full on both
 levels and the project's own checks; `runs/11_clock_balance.rst` has the
-details. The flow on main differs from that commit's only by commit
-3712c7c, which moved the partition's SDC copy into one procedure; the
-partition's views, clock profile and SDC copies written again by it from
-run 11's partition were identical.
+details. The flow on main differs from that commit's only by two
+tidy-ups, each checked against run 11: commit 3712c7c moved the
+partition's SDC copy into one procedure (the partition's views, clock
+profile and SDC copies, written again from run 11's partition, were
+identical), and commit 7ceef56 tidied the ECO's clock balance (run again on
+run 11's routed top, it wrote a byte-identical database).
 
 - `fsc_antenna`: SIGNOFF PASS (28 checks passed).
 - `fsc_top`: SIGNOFF PASS on the record run: a second whole sign-off of
@@ -51,7 +53,11 @@ run 11's partition were identical.
   the partition's flow (commit f5d6034): the partition improved (setup
   +1.67 ns, hold +0.080 ns), but the top missed setup by 0.407 ns in the
   FFT engine's multiplier, and the check's WNS estimate still failed, so
-  the change was reverted (`runs/12_partition_rc.rst`). Figures that the
+  the change was reverted (`runs/12_partition_rc.rst`). Run 12 also shows
+  how thin the top's setup margin is: the multiplier path that binds at
+  +0.099 ns in run 11 failed on a changed partition, after its last global
+  route left a drive-1 buffer on 0.254 pF (over the flow's own 0.2 pF) and
+  0.53 ns of clock skew on it; not yet followed up. Figures that the
   flow makes from its own parasitics are estimates; the table gives
   sign-off's and the own checks' figures.
 
