@@ -22,3 +22,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline fixed at RTL freeze: 2,190 x 378 um, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 827820.0
