@@ -53,7 +53,7 @@ ANT_MAKE    = $(ANT_ORFS) BUILD_DIR=$(ANT) RESULTS_DIR=$(ANT) \
 ANT_RUN     = $(ANT_MAKE) run
 ANT_SYNTH   = $(ANT)/orfs/results/ihp-sg13g2/fsc_antenna/base
 ANT_COMMON := $(ANT_CONFIG) $(ANT_SDC) $(PLATFORM_HASH)
-ANT_STAGE  := $(ANT_COMMON) $(ROOT)/scripts/flow_common.tcl
+ANT_STAGE  := $(ANT_COMMON) $(ROOT)/scripts/flow_common.tcl $(ROOT)/flow/fsc_antenna/set_rc.tcl
 
 antenna-synth:     $(ANT)/1_synth.v
 antenna-floorplan: $(ANT)/2_floorplan.odb

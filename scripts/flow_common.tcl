@@ -29,6 +29,7 @@ proc read_stage {database} {
     read_db $database
     read_constraints $::env(SDC_FILE)
     source $::env(SET_RC_TCL)
+    source $::env(LEVEL_RC_TCL)
 }
 
 # Any STA warning while the SDC is read (an object that matches nothing, an

@@ -55,7 +55,7 @@ if {![info exists level_layers($level)]} {
 }
 foreach {name value} [list \
         database build/$level/6_final.odb \
-        wire_rc  $setting(platform)/setRC.tcl \
+        wire_rc  $setting(platform)/setRC.tcl,flow/$level/set_rc.tcl \
         rules    $setting(platform)/rcx_patterns.rules \
         signoff  build/signoff/$level \
         layers   [join $level_layers($level) ,]] {
@@ -64,6 +64,9 @@ foreach {name value} [list \
     }
 }
 set layers [split $setting(layers) ,]
+
+# The flow's values: the platform's, then the level's own
+set wire_rc_files [split $setting(wire_rc) ,]
 
 # The flow has one set of wire values for every corner. It is held to
 # sign-off's maximum RC corner, where setup, the stage margins and the WNS
@@ -80,7 +83,8 @@ foreach layer $layers {
     lappend planned ${level}_rc_cap_$layer $rc_limit ${level}_rc_res_$layer $rc_limit
 }
 lappend planned ${level}_rc_cap_placement $rc_limit ${level}_rc_res_placement $rc_limit
-lappend planned ${level}_rc_attribution 1.00 ${level}_wns_estimate [format %.3f $setting(wns_limit)]
+lappend planned ${level}_rc_attribution 1.00 ${level}_rc_cap_estimate $rc_limit \
+    ${level}_wns_estimate [format %.3f $setting(wns_limit)]
 
 # One figure line; the value is an error against the limit's magnitude.
 proc figure {name value limit verdict {note ""}} {
@@ -131,7 +135,7 @@ if {[catch {
     foreach sram $level_srams($level) {
         lappend sram_libraries $setting(platform)/lib/${sram}_$corner.lib
     }
-    foreach path [concat $cell_library $sram_libraries $setting(database) $setting(wire_rc) \
+    foreach path [concat $cell_library $sram_libraries $setting(database) $wire_rc_files \
             $setting(rules) constraints/$level.sdc $corner_spef] {
         if {![file readable $path]} {
             cannot_run "missing input $path"
@@ -164,7 +168,9 @@ if {[catch {
     set ::clock_tree_built 1
     read_constraints constraints/$level.sdc
     set_propagated_clock [all_clocks]
-    source $setting(wire_rc)
+    foreach path $wire_rc_files {
+        source $path
+    }
     set scene [sta::find_scene slow]
 
     # ============================================================================
@@ -207,12 +213,70 @@ if {[catch {
     if {$guided == 0} {
         cannot_run "$setting(database) holds no global-route guides"
     }
+    # Every wire the estimate builds goes to a log, so that its length can
+    # be summed per layer below: the global route's segments between GCell
+    # centres, and a wire on the pin's layer or the one above from each pin
+    # to its GCell's centre. The estimate's values apply to both.
+    set segment_log $out/estimate_segments.log
+    set_debug_level EST est_rc 1
+    utl::redirectFileBegin $segment_log
     estimate_parasitics -global_routing
+    utl::redirectFileEnd
+    set_debug_level EST est_rc 0
     set wns_estimate [expr {1e9 * [sta::worst_slack_cmd max]}]
     set cap_estimate [timer_wire_cap $scene]
     sta::redirect_file_begin $out/estimate_paths.rpt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
     sta::redirect_file_end
+
+    # Estimated wire per net type and layer, in um
+    foreach net [$block getNets] {
+        set net_type([string map {\\ {}} [$net getName]]) [$net getSigType]
+    }
+    set routing_layer_names {}
+    for {set level_index 1} {$level_index <= [$tech getRoutingLayerCount]} {incr level_index} {
+        lappend routing_layer_names [[$tech findRoutingLayer $level_index] getName]
+    }
+    array set estimated {}
+    set log [open $segment_log]
+    set type ""
+    set segments 0
+    set pin_wires 0
+    while {[gets $log line] >= 0} {
+        if {![regsub {^\[DEBUG EST-est_rc\] } $line {} text]} {
+            if {[string trim $line] eq ""} continue
+            if {[regexp {^\[WARNING EST-\d+\]} $line]} {
+                puts $line
+                continue
+            }
+            cannot_run "line not understood in $segment_log: $line"
+        }
+        if {[regexp {^net (.+)$} $text -> name]} {
+            set name [string map {\\ {}} $name]
+            if {![info exists net_type($name)]} {
+                cannot_run "estimate for unknown net $name"
+            }
+            set type $net_type($name)
+        } elseif {[regexp {^\S+ -> \S+ ([0-9.]+)u layer=(\d+) r=\S+ c=\S+$} $text -> wire_length index]} {
+            set key "$type,[lindex $routing_layer_names [expr {$index - 1}]]"
+            set estimated($key) [expr {[info exists estimated($key)] ? $estimated($key) + $wire_length : $wire_length}]
+            incr segments
+        } elseif {[regexp {^\S+ -> \S+ \([-0-9.]+, [-0-9.]+\) ([0-9.]+)u layer=(\d+) r=\S+ via_res=\S+ c=\S+$} $text -> wire_length index]} {
+            set key "$type,[lindex $routing_layer_names [expr {$index - 1}]]"
+            set estimated($key) [expr {[info exists estimated($key)] ? $estimated($key) + $wire_length : $wire_length}]
+            incr pin_wires
+        } elseif {[regexp {^\S+ -> \S+ via \d+-\d+ r=\S+$} $text]
+                  || [regexp {^pin \S+ -> to grid \d+u layer=\d+ r=\S+ via_res=\S+ c=\S+$} $text]} {
+            # vias carry no capacitance; the second pin line repeats the first
+        } else {
+            cannot_run "line not understood in $segment_log: $line"
+        }
+    }
+    close $log
+    if {$segments == 0 || $pin_wires == 0} {
+        cannot_run "no estimated wire in $segment_log"
+    }
+    file delete $segment_log
 
     # ============================================================================
     # WNS on extracted parasitics
@@ -340,14 +404,22 @@ if {[catch {
         set signal_length [expr {$signal_length + $length($key)}]
         set cap_per_um [expr {$cap($key) / $length($key)}]
         set res_per_um [expr {$res($key) / $length($key)}]
-        error_check ${level}_rc_cap_$layer [expr {$flow_cap($layer) * $length($key)}] $cap($key) $setting(rc_limit) \
-            [format "flow %.4f fF/um, extracted %.4f fF/um (nominal %.4f), %.0f um, %.1f pF" \
-                $flow_cap($layer) $cap_per_um [expr {$cap_per_um / $cap_scale}] $length($key) [expr {$cap($key) / 1000.0}]]
-        error_check ${level}_rc_res_$layer [expr {$flow_res($layer) * $length($key)}] $res($key) $setting(rc_limit) \
-            [format "flow %.4f ohm/um, extracted %.4f ohm/um, %.1f kohm" \
-                $flow_res($layer) $res_per_um [expr {$res($key) / 1000.0}]]
-        set fit_res($layer) $res_per_um
-        set fit_cap($layer) $cap_per_um
+        # The flow's values act on the estimate's wire, not on the routed wire
+        if {![info exists estimated($key)] || $estimated($key) <= 0.0} {
+            figure ${level}_rc_cap_$layer n/a $rc_limit FAIL "no estimated signal wire on $layer"
+            figure ${level}_rc_res_$layer n/a $rc_limit FAIL "no estimated signal wire on $layer"
+            continue
+        }
+        set estimated_length $estimated($key)
+        error_check ${level}_rc_cap_$layer [expr {$flow_cap($layer) * $estimated_length}] $cap($key) $setting(rc_limit) \
+            [format "flow %.4f fF/um over %.0f um estimated (routed %.0f um); extracted %.4f fF/um routed (nominal %.4f), %.1f pF" \
+                $flow_cap($layer) $estimated_length $length($key) $cap_per_um [expr {$cap_per_um / $cap_scale}] \
+                [expr {$cap($key) / 1000.0}]]
+        error_check ${level}_rc_res_$layer [expr {$flow_res($layer) * $estimated_length}] $res($key) $setting(rc_limit) \
+            [format "flow %.4f ohm/um over %.0f um estimated; extracted %.4f ohm/um routed, %.1f kohm" \
+                $flow_res($layer) $estimated_length $res_per_um [expr {$res($key) / 1000.0}]]
+        set fit_res($layer) [expr {$res($key) / $estimated_length}]
+        set fit_cap($layer) [expr {$cap($key) / $estimated_length}]
     }
 
     # Placement: one value for every layer, against the layers' mix here
@@ -376,6 +448,11 @@ if {[catch {
             [expr {$signal_cap / 1000.0}] [expr {($signal_res + $via_res) / 1000.0}] \
             [expr {$merged_cap / 1000.0}] [expr {$merged_res / 1000.0}]]
 
+    # Wire capacitance of every net as the timer sees it
+    error_check ${level}_rc_cap_estimate $cap_estimate $cap_extracted $setting(rc_limit) \
+        [format "all nets: %.1f pF estimated from the global route, %.1f pF extracted" \
+            [expr {$cap_estimate / 1000.0}] [expr {$cap_extracted / 1000.0}]]
+
     # Post-route WNS
     set gap [expr {$wns_estimate - $wns_extracted}]
     figure ${level}_wns_estimate [format %.3f [expr {abs($gap)}]] [format %.3f $setting(wns_limit)] \
@@ -386,9 +463,6 @@ if {[catch {
     # ============================================================================
     # Notes
     # ============================================================================
-    puts [format "INFO wire capacitance of all nets: %.1f pF estimated from the global route, %.1f pF extracted (%+.1f%%)" \
-        [expr {$cap_estimate / 1000.0}] [expr {$cap_extracted / 1000.0}] \
-        [expr {100.0 * ($cap_estimate - $cap_extracted) / $cap_extracted}]]
     foreach key [lsort [array names count]] {
         lassign [split $key ,] type cut
         set tech_cut [$tech findLayer $cut]
@@ -411,7 +485,9 @@ if {[catch {
     }
 
     # Values that would meet the layer checks, in the Liberty's units
-    # (kohm and pF per um), for the platform's wire RC file
+    # (kohm and pF per um), for the platform's wire RC file. The layer
+    # values are per um of estimated wire; the placement value is per um of
+    # routed wire, as the placement estimate has no pin wires.
     foreach layer $layers {
         if {![info exists fit_res($layer)]} continue
         puts [format "FIT set_layer_rc -layer %-9s -resistance %.5E -capacitance %.5E" \

@@ -62,3 +62,6 @@ export SUPPLY_PIN_LAYER  = $(BLOCK_SUPPLY_LAYER)
 export SRAM_CLOCK_ADVANCE = 0.7
 export SRAM_BRANCH_BUFFER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN  = 0.05
+
+# The partition's own wire and via parasitics, sourced after the platform's
+export LEVEL_RC_TCL       = $(PROJECT_ROOT)/flow/fsc_antenna/set_rc.tcl

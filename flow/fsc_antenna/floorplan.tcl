@@ -13,6 +13,7 @@ read_verilog $::env(BUILD_DIR)/1_synth.v
 link_design $::env(DESIGN_NAME)
 read_constraints $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
+source $::env(LEVEL_RC_TCL)
 
 # Buffers that ABC sized for its own wire model; repair sizes them afresh
 # from placement.

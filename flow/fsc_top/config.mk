@@ -92,7 +92,7 @@ export PLACE_DENSITY = 0.55
 # sign-off judges: on run 8 the FFT engine's nets of 0.25 to 0.49 pF at
 # slews of 1.5 to 3.6 ns cost 1.3 to 2.0 ns a stage on the failing paths.
 # These limits are the flow's only; the SDC that sign-off reads has none.
-export TOP_RC_TCL             = $(PROJECT_ROOT)/flow/fsc_top/set_rc.tcl
+export LEVEL_RC_TCL           = $(PROJECT_ROOT)/flow/fsc_top/set_rc.tcl
 export FLOW_MAX_TRANSITION    = 1.0
 export FLOW_MAX_CAPACITANCE   = 0.2
 

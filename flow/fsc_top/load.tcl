@@ -40,7 +40,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ----------------------------------------------------------------------------
 read_constraints $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
-source $::env(TOP_RC_TCL)
+source $::env(LEVEL_RC_TCL)
 
 # The flow's own slew and load limits on data nets (config.mk)
 set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
