@@ -96,6 +96,15 @@ export LEVEL_RC_TCL           = $(PROJECT_ROOT)/flow/fsc_top/set_rc.tcl
 export FLOW_MAX_TRANSITION    = 1.0
 export FLOW_MAX_CAPACITANCE   = 0.2
 
+# Setup repair at placement, after the tree and after global route aims at
+# the stage's own margin (Specification, section 3.1) instead of zero, so
+# that the losses the stage cannot see yet are covered. Repaired to zero,
+# run 11 closed placement at +0.12 ns and the tree at +0.02 ns, with drive-1
+# cells left on its worst input paths.
+export PLACE_SETUP_MARGIN     = 0.87
+export CTS_SETUP_MARGIN       = 0.44
+export GRT_SETUP_MARGIN       = 0.26
+
 # The delay cell that mends the hold endpoints that repair leaves
 export HOLD_MEND_CELL         = sg13g2_dlygate4sd1_1
 

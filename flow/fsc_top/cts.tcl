@@ -326,7 +326,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 
-repair_stage 0.05
+repair_stage $::env(CTS_SETUP_MARGIN) 0.05
 
 detailed_placement
 optimize_mirroring
@@ -342,8 +342,9 @@ tee -file $summary          {report_worst_slack -max}
 tee -file $summary -append  {report_tns -max}
 tee -file $summary -append  {report_worst_slack -min}
 tee -file $summary -append  {report_tns -min}
-tee -file $summary -append  {report_design_area}
-tee -file $summary -append  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set electrical $reports/5_cts_electrical.txt
+tee -file $electrical          {report_design_area}
+tee -file $electrical -append  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3 > $reports/5_cts_paths.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \

@@ -496,7 +496,7 @@ align_partition_clock $partition_profile {*}$top_span $clock_trunk_buffer 0.05
 set_max_fanout 1000 [current_design]
 set_max_transition 1.5 [current_design]
 set_max_capacitance 0.3 [current_design]
-repair_stage 0.05
+repair_stage 0.0 0.05
 
 # Setup is then sized, with no new cells, to 0.1 ns to spare, which the
 # new route takes back in part: after routing again, setup read 0.08 ns

@@ -110,7 +110,7 @@ read_constraints $::env(SDC_FILE)
 # the legalized result was worse.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap" -skip_last_gasp
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap" -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -130,8 +130,9 @@ report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 5 \
 set summary $build_dir/reports/4_place_summary.txt
 tee -file $summary          {report_worst_slack -max}
 tee -file $summary -append {report_tns -max}
-tee -file $summary -append {report_design_area}
-tee -file $summary -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set electrical $build_dir/reports/4_place_electrical.txt
+tee -file $electrical          {report_design_area}
+tee -file $electrical -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # Congestion estimate from a global route that is not kept.
 global_route -allow_congestion -verbose -congestion_report_file $build_dir/reports/4_place_congestion.rpt

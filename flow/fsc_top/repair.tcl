@@ -97,9 +97,9 @@ proc bypass_hold_cells_on_gating_paths {} {
 # and load are repaired with 20% to spare: sign-off extracts the slow corner
 # with about 12% more capacitance than the nominal rules. The delay cells
 # are lifted from the don't-use list for hold repair only.
-proc repair_stage {hold_margin} {
+proc repair_stage {setup_margin hold_margin} {
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 \
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
         -sequence "unbuffer,sizeup,swap,buffer" -max_buffer_percent 5
     utl::info FLW 152 "[upsize_gating_paths] cells upsized on clock gate enable paths"
 

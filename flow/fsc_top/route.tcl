@@ -151,7 +151,7 @@ if {$step eq "global"} {
     # ========================================================================
     # As after the tree, with 0.08 ns of hold margin for the detailed
     # route's longer wires.
-    repair_stage 0.08
+    repair_stage $::env(GRT_SETUP_MARGIN) 0.08
 
     # The repaired design is routed again in full: an incremental route
     # that ends with a GCell over stops the stage, and with congestion
@@ -179,6 +179,21 @@ if {$step eq "global"} {
     global_route -congestion_iterations 50 -allow_congestion \
         -congestion_report_file $reports/6_1_grt_congestion_final.rpt
     check_overflow $reports/6_1_grt_congestion_final.rpt
+
+    # ========================================================================
+    # Slew and load on the last routes
+    # ========================================================================
+    # Hold repair comes after the electrical repair, and each full route
+    # moves nets. Run 13 ended the stage with 128 pins over the flow's slew
+    # and load limits, hold buffers and a 3.2 ns slew among them, so the
+    # limits are repaired once more and the design routed for the last time.
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 20 -cap_margin 20
+    detailed_placement
+    file delete -force $reports/6_1_grt_congestion_last.rpt
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file $reports/6_1_grt_congestion_last.rpt
+    check_overflow $reports/6_1_grt_congestion_last.rpt
     check_antennas -report_file $reports/6_1_grt_antennas_final.txt
     estimate_parasitics -global_routing
     report_stage_timing 6_1_grt

@@ -51,7 +51,7 @@ proc report_stage_timing {stem} {
     tee -file $summary -append  {report_tns -max}
     tee -file $summary -append  {report_worst_slack -min}
     tee -file $summary -append  {report_tns -min}
-    tee -file $summary -append  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    tee -file $reports/${stem}_electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
         -fields {slew cap fanout} -digits 3 > $reports/${stem}_paths.txt
     report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
