@@ -23,20 +23,37 @@ module complex_multiplier (
   // Sum of Booth rows first .. first + count - 1 of x * y, weighted from row
   // first, with y given as its digits {negative, double, single}. Each row is
   // kept unsigned by inverting its sign bit, and the constant 2^18 per row
-  // that this adds is taken off again in the same sum.
+  // that this adds is taken off again in the same sum. The rows, their
+  // negative bits and the constant are reduced in carry-save rows ahead of
+  // one adder: summed one after another they gave an adder per row in
+  // series, the top's slowest path after the tree.
+  function automatic logic [51:0] row_carry_save(input logic [25:0] a,
+                                                 input logic [25:0] b,
+                                                 input logic [25:0] c);
+    logic [25:0] sum;
+    logic [25:0] carry;
+    sum   = a ^ b ^ c;
+    carry = (a & b) | (a & c) | (b & c);
+    return {sum, carry << 1};
+  endfunction
+
   function automatic logic signed [25:0] booth_rows(input logic signed [17:0] x,
                                                     input logic [26:0]        digits,
                                                     input int                 first,
                                                     input int                 count);
-    logic signed [25:0] total;
-    logic [2:0]         digit;
-    logic [18:0]        magnitude;
-    logic [18:0]        row;
-    logic               negative;
-    total = 26'sd0;
+    logic [6:0][25:0] operand;
+    logic [25:0]      negative_bits;
+    logic [25:0]      constant;
+    logic [2:0]       digit;
+    logic [18:0]      magnitude;
+    logic [18:0]      row;
+    logic [25:0]      sum [5];
+    logic [25:0]      carry [5];
+    operand       = '0;
+    negative_bits = 26'd0;
+    constant      = 26'd0;
     for (int j = 0; j < count; j++) begin
-      digit    = digits[3 * (first + j) +: 3];
-      negative = digit[2];
+      digit = digits[3 * (first + j) +: 3];
       if (digit[0]) begin
         magnitude = 19'(x);
       end else if (digit[1]) begin
@@ -44,12 +61,20 @@ module complex_multiplier (
       end else begin
         magnitude = 19'd0;
       end
-      row   = magnitude ^ {19{negative}};
-      total = total + (26'({~row[18], row[17:0]}) << (2 * j))
-                    + (26'(negative) << (2 * j))
-                    - (26'd1 << (18 + 2 * j));
+      row           = magnitude ^ {19{digit[2]}};
+      operand[j]    = 26'({~row[18], row[17:0]}) << (2 * j);
+      negative_bits = negative_bits | (26'(digit[2]) << (2 * j));
+      constant      = constant - (26'd1 << (18 + 2 * j));
     end
-    return total;
+    operand[5] = negative_bits;
+    operand[6] = constant;
+
+    {sum[0], carry[0]} = row_carry_save(operand[0], operand[1], operand[2]);
+    {sum[1], carry[1]} = row_carry_save(operand[3], operand[4], operand[5]);
+    {sum[2], carry[2]} = row_carry_save(sum[0], carry[0], sum[1]);
+    {sum[3], carry[3]} = row_carry_save(sum[2], carry[2], carry[1]);
+    {sum[4], carry[4]} = row_carry_save(sum[3], carry[3], operand[6]);
+    return sum[4] + carry[4];
   endfunction
 
   // --------------------------------------------------------------------------
@@ -82,15 +107,62 @@ module complex_multiplier (
   // Stage 2: real and imaginary sums
   // --------------------------------------------------------------------------
 
-  logic signed [33:0] bias;
+  // Written as adders in a row, each sum mapped to four carry-propagate
+  // adders in series, 38 gates deep on the placed top. Carry-save rows leave
+  // one adder. A subtrahend enters inverted, and its +1 joins the constant.
+  function automatic logic [67:0] carry_save(input logic [33:0] a,
+                                             input logic [33:0] b,
+                                             input logic [33:0] c);
+    logic [33:0] sum;
+    logic [33:0] carry;
+    sum   = a ^ b ^ c;
+    carry = (a & b) | (a & c) | (b & c);
+    return {sum, carry << 1};
+  endfunction
 
-  assign bias = round_stage ? 34'sd16384 : 34'sd0;
+  logic [33:0] bias;
+  logic [33:0] re_constant;
+
+  assign bias        = round_stage ? 34'd16384 : 34'd0;
+  assign re_constant = bias + 34'd2;
+
+  logic [33:0] k1_upper;
+  logic [33:0] k1_lower;
+  logic [33:0] k2_upper;
+  logic [33:0] k2_lower;
+  logic [33:0] k3_upper_inverted;
+  logic [33:0] k3_lower_inverted;
+
+  assign k1_upper          = 34'(k1_high) << 8;
+  assign k1_lower          = 34'(k1_low);
+  assign k2_upper          = 34'(k2_high) << 8;
+  assign k2_lower          = 34'(k2_low);
+  assign k3_upper_inverted = ~(34'(k3_high) << 8);
+  assign k3_lower_inverted = ~34'(k3_low);
+
+  logic [33:0] re_sum_1;
+  logic [33:0] re_sum_2;
+  logic [33:0] re_sum_3;
+  logic [33:0] re_carry_1;
+  logic [33:0] re_carry_2;
+  logic [33:0] re_carry_3;
+  logic [33:0] im_sum_1;
+  logic [33:0] im_sum_2;
+  logic [33:0] im_sum_3;
+  logic [33:0] im_carry_1;
+  logic [33:0] im_carry_2;
+  logic [33:0] im_carry_3;
+
+  assign {re_sum_1, re_carry_1} = carry_save(k1_upper, k1_lower, k3_upper_inverted);
+  assign {re_sum_2, re_carry_2} = carry_save(re_sum_1, re_carry_1, k3_lower_inverted);
+  assign {re_sum_3, re_carry_3} = carry_save(re_sum_2, re_carry_2, re_constant);
+  assign {im_sum_1, im_carry_1} = carry_save(k1_upper, k1_lower, k2_upper);
+  assign {im_sum_2, im_carry_2} = carry_save(im_sum_1, im_carry_1, k2_lower);
+  assign {im_sum_3, im_carry_3} = carry_save(im_sum_2, im_carry_2, bias);
 
   always_ff @(posedge core_clk) begin
-    product_re <= (34'(k1_high) <<< 8) + 34'(k1_low)
-                - (34'(k3_high) <<< 8) - 34'(k3_low) + bias;
-    product_im <= (34'(k1_high) <<< 8) + 34'(k1_low)
-                + (34'(k2_high) <<< 8) + 34'(k2_low) + bias;
+    product_re <= re_sum_3 + re_carry_3;
+    product_im <= im_sum_3 + im_carry_3;
   end
 
 endmodule
