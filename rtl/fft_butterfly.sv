@@ -8,7 +8,8 @@ module fft_butterfly (
   input  logic               product_mode,
   input  logic [31:0]        upper,
   input  logic [31:0]        lower,
-  input  logic [6:0]         twiddle_index,
+  input  logic [33:0]        difference,
+  input  logic [6:0]         twiddle_early,
   output logic [31:0]        half_sum,
   output logic signed [33:0] product_re,
   output logic signed [33:0] product_im
@@ -18,25 +19,38 @@ module fft_butterfly (
   // Twiddle lookup
   // --------------------------------------------------------------------------
 
-  logic        second_quadrant;
+  // The index arrives one cycle ahead of the operands that it weights, and
+  // the lookup is registered, so the table and the operand stage's
+  // pre-additions sit in different cycles.
+  logic        early_second_quadrant;
   logic [6:0]  cosine_index;
   logic [6:0]  sine_index;
-  logic [14:0] cosine_magnitude;
-  logic [14:0] sine_magnitude;
+  logic [14:0] early_cosine;
+  logic [14:0] early_sine;
 
-  assign second_quadrant = twiddle_index > 7'd64;
-  assign cosine_index    = second_quadrant ? 7'(8'd128 - 8'(twiddle_index)) : twiddle_index;
-  assign sine_index      = second_quadrant ? twiddle_index - 7'd64 : 7'd64 - twiddle_index;
+  assign early_second_quadrant = twiddle_early > 7'd64;
+  assign cosine_index          = early_second_quadrant ? 7'(8'd128 - 8'(twiddle_early)) : twiddle_early;
+  assign sine_index            = early_second_quadrant ? twiddle_early - 7'd64 : 7'd64 - twiddle_early;
 
   twiddle_table u_cosine (
     .index  (cosine_index),
-    .cosine (cosine_magnitude)
+    .cosine (early_cosine)
   );
 
   twiddle_table u_sine (
     .index  (sine_index),
-    .cosine (sine_magnitude)
+    .cosine (early_sine)
   );
+
+  logic        second_quadrant;
+  logic [14:0] cosine_magnitude;
+  logic [14:0] sine_magnitude;
+
+  always_ff @(posedge core_clk) begin
+    second_quadrant  <= early_second_quadrant;
+    cosine_magnitude <= early_cosine;
+    sine_magnitude   <= early_sine;
+  end
 
   // --------------------------------------------------------------------------
   // Operand stage
@@ -95,8 +109,15 @@ module fft_butterfly (
   logic               round;
   logic [31:0]        half_operand;
 
-  assign data_re_next   = product_mode ? 17'(upper_re) : upper_re - lower_re;
-  assign data_im_next   = product_mode ? 17'(upper_im) : upper_im - lower_im;
+  // Outside product mode the operands are bank words, whose differences
+  // (upper less lower) arrive ready on difference.
+  logic signed [16:0] difference_re;
+  logic signed [16:0] difference_im;
+
+  assign difference_re  = difference[33:17];
+  assign difference_im  = difference[16:0];
+  assign data_re_next   = product_mode ? 17'(upper_re) : difference_re;
+  assign data_im_next   = product_mode ? 17'(upper_im) : difference_im;
   assign weight_re_next = product_mode ? lower_re : twiddle_re;
 
   // The multiplier takes the pre-added operands of its three products from
@@ -113,7 +134,7 @@ module fft_butterfly (
       weight_difference <= -17'(lower_re) - 17'(lower_im);
       round             <= 1'b0;
     end else begin
-      data_sum          <= 18'(upper_re) + 18'(upper_im) - 18'(lower_re) - 18'(lower_im);
+      data_sum          <= 18'(difference_re) + 18'(difference_im);
       weight_sum        <= second_quadrant ? twiddle_negative_plus : twiddle_minus;
       weight_difference <= second_quadrant ? twiddle_minus : twiddle_negative_plus;
       round             <= 1'b1;

@@ -176,7 +176,7 @@ module fft_engine (
   logic [DEPTH-1:0]      tag_bank;
   logic [DEPTH-1:0]      tag_pair;
   logic [DEPTH-1:0][7:0] tag_second;
-  logic [2:0][6:0]       tag_twiddle;
+  logic [1:0][6:0]       tag_twiddle;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,7 +191,7 @@ module fft_engine (
     tag_bank    <= {tag_bank[DEPTH-2:0], issue_bank};
     tag_pair    <= {tag_pair[DEPTH-2:0], issue_pair};
     tag_second  <= {tag_second[DEPTH-2:0], issue_second};
-    tag_twiddle <= {tag_twiddle[1:0], issue_twiddle};
+    tag_twiddle <= {tag_twiddle[0], issue_twiddle};
   end
 
   // The stage only advances after its last write, so the upper address of
@@ -414,6 +414,22 @@ module fft_engine (
 
   assign product_mode = select_cross || select_fit;
 
+  // The butterfly's differences are formed in both banks and then
+  // selected, so that the bank select, which fans out to every operand bit,
+  // stays off the subtractor's input.
+  logic [1:0][16:0] bank_difference_re;
+  logic [1:0][16:0] bank_difference_im;
+  logic [33:0]      bank_difference;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      bank_difference_re[w] = 17'($signed(work_a_rdata[w][31:16])) - 17'($signed(work_b_rdata[w][31:16]));
+      bank_difference_im[w] = 17'($signed(work_a_rdata[w][15:0])) - 17'($signed(work_b_rdata[w][15:0]));
+    end
+  end
+
+  assign bank_difference = {bank_difference_re[tag_bank[2]], bank_difference_im[tag_bank[2]]};
+
   always_comb begin
     upper_word = work_a_rdata[tag_bank[2]];
     lower_word = work_b_rdata[tag_bank[2]];
@@ -445,7 +461,8 @@ module fft_engine (
     .product_mode  (product_mode),
     .upper         (upper_word),
     .lower         (lower_word),
-    .twiddle_index (tag_twiddle[2]),
+    .difference    (bank_difference),
+    .twiddle_early (tag_twiddle[1]),
     .half_sum      (half_sum),
     .product_re    (product_re),
     .product_im    (product_im)
