@@ -51,8 +51,16 @@ re = k1 - k3 and im = k1 + k2. The butterfly's operand register holds the
 pre-added operands a + b, d - c and c + d, and the other factor of each
 product (c, a and b) already encoded as radix-4 Booth digits. Each product
 is built from Booth rows, split after row 3 into two registered halves, and
-the second stage adds the halves. Every product is exact, so the results
-equal those of four real products.
+the second stage adds the halves. In both stages the rows and halves are
+reduced by carry-save rows ahead of a single carry-propagate adder. Every
+product is exact, so the results equal those of four real products.
+
+The twiddle index reaches the butterfly one cycle ahead of the operands that
+it weights, and the cosine and sine lookups are registered, so the tables
+and the twiddle pre-additions sit in different cycles. Outside product mode
+the operands are words of the working bank, and the butterfly takes their
+differences (upper less lower) from subtractors on both banks, selected by
+the bank after the subtraction.
 
 2 Ports
 =======
@@ -503,4 +511,7 @@ These figures are estimates. Long wires are not modelled, and they matter
 most on the paths that leave the seven SRAMs, which are placed apart. For
 that reason the four accumulators' words are selected into a register before
 any arithmetic, and the working banks' words pass only the bank and operand
-selects before the butterfly's operand stage.
+selects before the butterfly's operand stage. The table comes from the
+engine as it stood before the carry-save rows, the registered twiddle lookup
+and the bank differences of section 1 were added; the placed top's paths
+that led to them are in the run record (run 13).
