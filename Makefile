@@ -54,13 +54,18 @@ floorplan-check:
 # ============================================================================
 # Both levels to GDS, the whole sign-off of each, then the project's own
 # checks. A level that fails sign-off still gets the own checks, and the
-# target fails at the end.
+# target fails at the end. Each step's wall time goes to build/wall_times.txt.
+WALL = scripts/wall_time.sh build/wall_times.txt
+
 signoff:
-	$(FLOW) antenna-final antenna-views top-final
+	mkdir -p build && rm -f build/wall_times.txt
+	$(WALL) flow-partition $(FLOW) antenna-final antenna-views
+	$(WALL) flow-top $(FLOW) top-final
 	status=0; \
-	$(SIGNOFF) signoff/fsc_antenna.toml || status=1; \
-	$(SIGNOFF) signoff/fsc_top.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(WALL) signoff-fsc_antenna $(SIGNOFF) signoff/fsc_antenna.toml || status=1; \
+	$(WALL) signoff-fsc_top $(SIGNOFF) signoff/fsc_top.toml || status=1; \
+	$(WALL) own-checks $(MAKE) --no-print-directory own-checks || status=1; \
+	cat build/wall_times.txt; \
 	exit $$status
 
 include mk/own_checks.mk

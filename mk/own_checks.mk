@@ -62,16 +62,18 @@ own-scan:
 # ============================================================================
 # Wire RC correlation and stage margins
 # ============================================================================
-# One level per run, the routed partition unless OWN_LEVEL names another.
-OWN_LEVEL  ?= fsc_antenna
-OWN_CHECKS += own-correlation own-margins
+# Both levels, each in a run of its own
+OWN_LEVELS      := fsc_antenna fsc_top
+OWN_CORRELATION := $(addprefix own-correlation-,$(OWN_LEVELS))
+OWN_MARGINS     := $(addprefix own-margins-,$(OWN_LEVELS))
+OWN_CHECKS      += $(OWN_CORRELATION) $(OWN_MARGINS)
 
-.PHONY: own-correlation own-margins
+.PHONY: $(OWN_CORRELATION) $(OWN_MARGINS)
 
-own-correlation:
+$(OWN_CORRELATION): own-correlation-%:
 	@mkdir -p $(OWN_OUT)
-	set -o pipefail; scripts/rc_correlation.tcl level=$(OWN_LEVEL) out=$(OWN_OUT)/correlation 2>&1 | tee $(OWN_OUT)/correlation-$(OWN_LEVEL).log
+	set -o pipefail; scripts/rc_correlation.tcl level=$* out=$(OWN_OUT)/correlation 2>&1 | tee $(OWN_OUT)/correlation-$*.log
 
-own-margins:
+$(OWN_MARGINS): own-margins-%:
 	@mkdir -p $(OWN_OUT)
-	set -o pipefail; scripts/stage_margins.tcl level=$(OWN_LEVEL) 2>&1 | tee $(OWN_OUT)/margins-$(OWN_LEVEL).log
+	set -o pipefail; scripts/stage_margins.tcl level=$* 2>&1 | tee $(OWN_OUT)/margins-$*.log
