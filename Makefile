@@ -69,3 +69,4 @@ signoff:
 	exit $$status
 
 include mk/own_checks.mk
+include mk/handoff.mk
