@@ -14,6 +14,8 @@ exec env CORRELATION_ARGS="$*" openroad -exit -no_init -no_splash -threads 1 "$0
 #     fails every check as unable to run (the rules are no Tcl) and exits 1.
 #   scripts/rc_correlation.tcl rc_limit=1.0
 #     turns 'CHECK fsc_antenna_rc_cap_Metal2 1.95 5.00 PASS' into FAIL.
+#   scripts/rc_correlation.tcl rc_limit=0.01, on run 11's partition
+#     turns 'CHECK fsc_antenna_rc_cap_estimate -0.27 5.00 PASS' into FAIL.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 cd $root
