@@ -9,6 +9,7 @@ module fft_butterfly (
   input  logic [31:0]        upper,
   input  logic [31:0]        lower,
   input  logic [33:0]        difference,
+  input  logic [31:0]        half,
   input  logic [6:0]         twiddle_early,
   output logic [31:0]        half_sum,
   output logic signed [33:0] product_re,
@@ -60,15 +61,11 @@ module fft_butterfly (
   logic signed [15:0] upper_im;
   logic signed [15:0] lower_re;
   logic signed [15:0] lower_im;
-  logic signed [16:0] sum_re;
-  logic signed [16:0] sum_im;
 
   assign upper_re = upper[31:16];
   assign upper_im = upper[15:0];
   assign lower_re = lower[31:16];
   assign lower_im = lower[15:0];
-  assign sum_re   = upper_re + lower_re + 17'sd1;
-  assign sum_im   = upper_im + lower_im + 17'sd1;
 
   logic signed [15:0] twiddle_re;
   logic signed [16:0] twiddle_minus;
@@ -139,7 +136,7 @@ module fft_butterfly (
       weight_difference <= second_quadrant ? twiddle_minus : twiddle_negative_plus;
       round             <= 1'b1;
     end
-    half_operand <= {sum_re[16:1], sum_im[16:1]};
+    half_operand <= half;
   end
 
   // --------------------------------------------------------------------------

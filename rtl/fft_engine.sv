@@ -414,20 +414,28 @@ module fft_engine (
 
   assign product_mode = select_cross || select_fit;
 
-  // The butterfly's differences are formed in both banks and then
-  // selected, so that the bank select, which fans out to every operand bit,
-  // stays off the subtractor's input.
+  // The butterfly's halved sums and differences are formed in both banks
+  // and then selected, so that the bank select, which fans out to every
+  // operand bit, stays off the adders' inputs. The halved sum is only
+  // written back by FFT and reference operations, whose operands are always
+  // bank words.
+  logic [1:0][16:0] bank_sum_re;
+  logic [1:0][16:0] bank_sum_im;
   logic [1:0][16:0] bank_difference_re;
   logic [1:0][16:0] bank_difference_im;
+  logic [31:0]      bank_half;
   logic [33:0]      bank_difference;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
+      bank_sum_re[w]        = 17'($signed(work_a_rdata[w][31:16])) + 17'($signed(work_b_rdata[w][31:16])) + 17'd1;
+      bank_sum_im[w]        = 17'($signed(work_a_rdata[w][15:0])) + 17'($signed(work_b_rdata[w][15:0])) + 17'd1;
       bank_difference_re[w] = 17'($signed(work_a_rdata[w][31:16])) - 17'($signed(work_b_rdata[w][31:16]));
       bank_difference_im[w] = 17'($signed(work_a_rdata[w][15:0])) - 17'($signed(work_b_rdata[w][15:0]));
     end
   end
 
+  assign bank_half       = {bank_sum_re[tag_bank[2]][16:1], bank_sum_im[tag_bank[2]][16:1]};
   assign bank_difference = {bank_difference_re[tag_bank[2]], bank_difference_im[tag_bank[2]]};
 
   always_comb begin
@@ -462,6 +470,7 @@ module fft_engine (
     .upper         (upper_word),
     .lower         (lower_word),
     .difference    (bank_difference),
+    .half          (bank_half),
     .twiddle_early (tag_twiddle[1]),
     .half_sum      (half_sum),
     .product_re    (product_re),
