@@ -3,10 +3,15 @@
 # Timing repair shared by the top's stages
 # ============================================================================
 
+# Each of the procedures below reads its paths first and changes the
+# netlist after: a path found before an edit of the netlist is stale, and
+# reading one crashed the global-route stage of run 14 (signal 11 in
+# sta::Properties::getProperty).
+
 # Repair leaves clock gates' enable checks alone. Each cell on a path that
 # misses one is replaced by the strongest of its own family up to drive 4.
 proc upsize_gating_paths {} {
-    set replaced 0
+    set replacements [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
         set endpoint [get_property $path endpoint]
         if {[get_property [get_cells -of_objects $endpoint] ref_name] ne $::env(CLOCK_GATE_CELL)} continue
@@ -23,10 +28,14 @@ proc upsize_gating_paths {} {
                 }
             }
             if {$strongest ne ""} {
-                replace_cell [get_full_name $cell] $strongest
-                incr replaced
+                dict set replacements [get_full_name $cell] $strongest
             }
         }
+    }
+    set replaced 0
+    dict for {cell master} $replacements {
+        replace_cell $cell $master
+        incr replaced
     }
     return $replaced
 }
@@ -37,11 +46,15 @@ proc upsize_gating_paths {} {
 # still under the margin gets a delay cell of its own in front of it, where
 # its setup slack has a nanosecond to spare.
 proc mend_hold {hold_margin} {
-    set mended 0
+    set endpoints [dict create]
     set skipped 0
     foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max $hold_margin] {
         set pin [get_property $path endpoint]
         if {[get_property $pin is_port]} continue
+        dict set endpoints [get_full_name $pin] $pin
+    }
+    set mended 0
+    foreach pin [dict values $endpoints] {
         set setup [find_timing_paths -path_delay max -to $pin]
         if {$setup ne "" && [get_property $setup slack] < 1.0} {
             incr skipped
@@ -66,7 +79,7 @@ set ::hold_mend_count 0
 # setup through a hold cell of repair's (hold*) takes its load off that
 # cell and back onto the cell's input net; the cell keeps its other loads.
 proc bypass_hold_cells_on_gating_paths {} {
-    set bypassed 0
+    set bypasses {}
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
         set endpoint [get_property $path endpoint]
         if {[get_property [get_cells -of_objects $endpoint] ref_name] ne $::env(CLOCK_GATE_CELL)} continue
@@ -82,10 +95,15 @@ proc bypass_hold_cells_on_gating_paths {} {
                     set input_net [$iterm getNet]
                 }
             }
-            $load disconnect
-            $load connect $input_net
-            incr bypassed
+            lappend bypasses [list $load $input_net]
         }
+    }
+    set bypassed 0
+    foreach bypass [lsort -unique $bypasses] {
+        lassign $bypass load input_net
+        $load disconnect
+        $load connect $input_net
+        incr bypassed
     }
     utl::info FLW 159 "$bypassed clock gate enables taken off hold cells"
 }
