@@ -23,16 +23,19 @@
 # Metal1 and TopMetal1 keep the platform's values: the partition routes no
 # signal on them.
 #
-# Metal5's capacitance is the mean of run 11's 1.592E-04 and the 1.463E-04
-# of the partition that run 13 routed on these values. About 40% of it is
-# coupling, which depends on how long buses run side by side (on run 11 a
-# bundle of 1.2 mm wires took 0.28 fF/um), so one layout's value missed
-# the other's by 8.8%. The mean stands within 4.4% of both.
+# Metal4's resistance and Metal5's capacitance are the means of the fits on
+# the two partitions that runs 13 and 14 routed with these values (Metal4
+# 9.54E-04 and 8.86E-04, Metal5 1.463E-04 and 1.458E-04, in the file's kohm
+# and pF per um).
+# About 40% of Metal5's capacitance is coupling, which depends on how long
+# buses run side by side: run 11's partition, routed on the platform's
+# values, had a bundle of 1.2 mm wires at 0.28 fF/um and gave 1.592E-04.
+# Metal4 carries little wire, and the router's share on it varies most.
 
 set_layer_rc -layer Metal2 -resistance 2.29698E-04 -capacitance 8.20627E-05
 set_layer_rc -layer Metal3 -resistance 4.43217E-04 -capacitance 1.86568E-04
-set_layer_rc -layer Metal4 -resistance 9.43670E-04 -capacitance 2.55343E-04
-set_layer_rc -layer Metal5 -resistance 4.41087E-04 -capacitance 1.52755E-04
+set_layer_rc -layer Metal4 -resistance 9.20000E-04 -capacitance 2.55343E-04
+set_layer_rc -layer Metal5 -resistance 4.41087E-04 -capacitance 1.46070E-04
 
 set_layer_rc -via Via1 -resistance 2.0E-2
 set_layer_rc -via Via2 -resistance 2.0E-2
