@@ -65,6 +65,18 @@ module tb_fsc_antenna;
   end
 
   // ---------------------------------------------------------------------------
+  // Alignment SRAM in reset
+  // ---------------------------------------------------------------------------
+
+  // Reset leaves both SRAMs as they are (Antenna Partition, section 10), so
+  // neither port of the alignment SRAM is enabled at an edge in reset
+  always @(posedge core_clk) begin
+    if (dut.rst_n === 1'b0 && (dut.align_a_en !== 1'b0 || dut.align_b_en !== 1'b0)) begin
+      $fatal(1, "alignment SRAM enabled in reset in cycle %0d", cycle);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Stimulus line to pins
   // ---------------------------------------------------------------------------
 

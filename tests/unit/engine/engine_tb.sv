@@ -241,6 +241,33 @@ module engine_tb;
     end
   end
 
+  // Accumulator reads after writes: nothing is read after a reset before it
+  // is written, because the first pass writes without reading (Estimation
+  // Engine, sections 8 and 13)
+  logic [3:0]       acc_read;
+  logic [3:0]       acc_write;
+  logic [3:0][255:0] acc_written;
+
+  assign acc_read  = {dut.u_acc3.a_en && !dut.u_acc3.a_we, dut.u_acc2.a_en && !dut.u_acc2.a_we,
+                      dut.u_acc1.a_en && !dut.u_acc1.a_we, dut.u_acc0.a_en && !dut.u_acc0.a_we};
+  assign acc_write = {dut.u_acc3.b_en && dut.u_acc3.b_we, dut.u_acc2.b_en && dut.u_acc2.b_we,
+                      dut.u_acc1.b_en && dut.u_acc1.b_we, dut.u_acc0.b_en && dut.u_acc0.b_we};
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      acc_written <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (acc_read[k] && !acc_written[k][dut.acc_a_addr]) begin
+          fail($sformatf("u_acc%0d read at bin %0d before a write since reset", k, dut.acc_a_addr));
+        end
+        if (acc_write[k]) begin
+          acc_written[k][dut.acc_b_addr] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Fit sums
   // --------------------------------------------------------------------------
