@@ -41,3 +41,4 @@ Integration Notes  placement in the chip, clocks, resets, scan, power, hand-off 
    engine
    design_review
    integration
+   technology
