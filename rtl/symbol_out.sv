@@ -302,11 +302,18 @@ module symbol_out (
     end
   end
 
+  // The next word is chosen without sym_tready, which only enables the
+  // register: its input delay is half the period.
+  logic        beat_ready;
+  logic [63:0] next_beat;
+
+  assign beat_ready = report_active | choose_lost | choose_iteration | choose_requested | choose_data;
+  assign next_beat  = (report_active | choose_lost | choose_iteration | choose_requested) ? report_word
+                                                                                          : fifo_data[head];
+
   always_ff @(posedge core_clk) begin
-    if (start_report | send_report) begin
-      sym_tdata <= report_word;
-    end else if (send_data) begin
-      sym_tdata <= fifo_data[head];
+    if (load & beat_ready) begin
+      sym_tdata <= next_beat;
     end
   end
 
