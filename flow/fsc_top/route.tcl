@@ -180,25 +180,6 @@ if {$step eq "global"} {
         -congestion_report_file $reports/6_1_grt_congestion_final.rpt
     check_overflow $reports/6_1_grt_congestion_final.rpt
     check_antennas -report_file $reports/6_1_grt_antennas_final.txt
-
-    # ========================================================================
-    # Slew and load on the last routes
-    # ========================================================================
-    # Hold repair comes after the electrical repair, and each full route
-    # moves nets. Run 13 ended the stage with 128 pins over the flow's slew
-    # and load limits, hold buffers and a 3.2 ns slew among them, so the
-    # limits are repaired once more and the design routed for the last time.
-    # The estimate follows the antenna check after each route: taken
-    # straight after the route, it stopped run 15 (EST-0104, inconsistent
-    # parasitics state).
-    estimate_parasitics -global_routing
-    repair_design -slew_margin 20 -cap_margin 20
-    detailed_placement
-    file delete -force $reports/6_1_grt_congestion_last.rpt
-    global_route -congestion_iterations 50 -allow_congestion \
-        -congestion_report_file $reports/6_1_grt_congestion_last.rpt
-    check_overflow $reports/6_1_grt_congestion_last.rpt
-    check_antennas -report_file $reports/6_1_grt_antennas_last.txt
     estimate_parasitics -global_routing
     report_stage_timing 6_1_grt
     report_design_area
