@@ -167,6 +167,13 @@ section 3.1. The per-layer R and C are those used by placement and global
 route, compared with OpenRCX on this block's total signal-net capacitance per
 layer.
 
+The placed-cell figure is the requirement's. It was planned as four
+partitions of 15,000 cells and a top of 17,000. The top's share has since
+been corrected to its measured synthesis and an allowance for placement,
+about 39,400 cells (section 5), and the top's cell limit in sign-off is
+72,000 cells, twice its first synthesis. Run 11 placed 16,093 cells in each
+partition and 37,680 in the top, 102,052 in all.
+
 3.1 Per-Stage Setup Margins
 ---------------------------
 
@@ -217,36 +224,67 @@ once from the first synthesis to come nearest 15,000 placed cells.
 =================
 
 The top's own units are listed below in three groups. Their behaviour is
-given in the Host Interface, Output Path and Estimation Engine chapters.
+given in the Host Interface, Output Path and Estimation Engine chapters. The
+cell counts come from the flow's synthesis (``top-synth``) of run 16, at
+commit 6694c5e, 37,660 cells in all. They are synthesised cells before
+placement, clock gates and ABC's buffers included. The netlist is flat, and each flip-flop is
+counted in the unit that its register name gives, every other cell in the
+unit of the flip-flops that it feeds. No logic stands at the top level
+outside these units, because the partition interfaces are registered in
+``combiner``, ``config_regs`` and the engine's snapshot loader.
 
 ===================================  =====  ==================================================  ============
 Unit                                 Clock  Function                                            Cells
 ===================================  =====  ==================================================  ============
 ``reset_control``                    both   reset synchronizers of both domains                 20
-``host_rx``                          host   AXI4-Stream receiver, CRC-9, CRC-20, length check,  1,300
+``host_rx``                          host   AXI4-Stream receiver, CRC-9, CRC-20, length check,  1,604
                                             drop counters
-``config_fifo``                      both   8-word by 65-bit asynchronous FIFO                  1,000
-``config_regs``                      core   top registers, four register buses, arbitration     1,000
-``combiner``                         core   boundary registers, sum of enabled antennas         500
-``subcarrier_loop``                  core   square-wave subcarrier NCO, detector, loop filter   1,300
-``symbol_loop``                      core   integrate and dump, transition tracking, soft bits  1,300
-``symbol_out``                       core   beat packing, output FIFO, reports, stream master   1,000
-``fft_engine``                       core   radix-2 butterfly, twiddle table, addressing        5,500
-``estimator``                        core   cross-spectrum accumulation, fit, update, sequence  2,300
-repair, clock tree, hold, tie cells  both                                                       1,800
-total                                                                                           about 17,000
+``config_fifo``                      both   8-word by 65-bit asynchronous FIFO                  1,546
+``config_regs``                      core   top registers, four register buses, arbitration     775
+``combiner``                         core   boundary registers, sum of enabled antennas         709
+``subcarrier_loop``                  core   square-wave subcarrier NCO, detector, loop filter   3,398
+``symbol_loop``                      core   integrate and dump, transition tracking, soft bits  3,860
+``symbol_out``                       core   beat packing, output FIFO, reports, stream master   2,241
+``fft_engine``                       core   radix-2 butterfly, twiddle table, addressing        15,260
+``estimator``                        core   cross-spectrum accumulation, fit, update, sequence  8,247
+repair, clock tree, hold, tie cells  both   allowance, run 11 placed 37,680 cells against       1,750
+                                            35,930 synthesised
+total                                                                                           about 39,400
 ===================================  =====  ==================================================  ============
 
-The tie line assumes that SRAM tie-offs share tie cells up to the kit's
+The allowance assumes that SRAM tie-offs share tie cells up to the kit's
 fanout limit of 8. Without that, the 1,430 tied SRAM pins of the top would
-each take a cell of their own.
+each take a cell of their own. Run 11's synthesis, before the timing
+changes to the engine and the symbol output of runs 13 to 16, gave
+35,930 cells, and the carry-save rows of the complex multiplier account for
+most of the difference. A synthesis with the same script of the RTL of
+run 11 with the registered twiddle lookup, which kept these units as
+modules, gave 32,288 cells and served only as a check.
+In it ABC inserted about 5,800 fewer buffers, because every path ended at a
+unit's port, and constants and unused bits were not removed across units.
 
-The first unplaced synthesis runs of all three groups exceed these plans,
-the engine group (``fft_engine`` as ``u_engine``, with ``estimator`` inside
-it) by about twice (Host Interface, section 9.2, Output Path, section 13,
-and Estimation Engine, section 14). The top's cell budget and the
-utilization of its region in section 8.2 stand until the flow's own
-synthesis of the top has counted cells.
+The plan of about 17,000 cells was an estimate made before the RTL, and it
+was low in every group. The table corrects the plan, and no function was
+removed or added to meet it. In the engine group (23,507 cells against 7,800
+planned) the butterfly forms the complex product from three products of
+about 17 x 17 bits, each summed from eight or nine radix-4 Booth rows over
+two pipeline stages with 34-bit sums. The estimator adds a serial 24-bit
+CORDIC, 40-bit slope and 24-bit offset sums with their normalizing shifters,
+the mean adder tree and product and the rounding shifter, and the engine
+adds and limits every accumulator word. In the synthesis that kept the units
+as modules the multiplier alone took about 6,000 cells (before its
+carry-save rows) and the CORDIC about 1,600. About 5,300 of ABC's buffers
+fall in this group. In the output group
+(10,208 cells against 4,100) each tracking loop has a 32-bit NCO, 32-bit
+integrate-and-dump sums with saturation and a loop filter with a 48-bit
+shifter and a 33-bit adder, and the two loops take about 1,900 buffers.
+``symbol_out`` holds an output FIFO of 512 flip-flops with its 64-bit
+8-to-1 read multiplexer. In the host group (3,945 cells against 3,320)
+``host_rx`` computes CRC-9 and CRC-20 over a whole 64-bit beat in one cycle,
+and ``config_fifo`` keeps its eight words and Gray pointers in flip-flops.
+The chapters' own estimates (Host Interface, section 9.2, Output Path,
+section 13, and Estimation Engine, section 14) come from runs of single
+units and differ from the table at the unit boundaries.
 
 6 Memories
 ==========
@@ -417,10 +455,14 @@ interfaces. The north region holds ``host_rx``, ``config_fifo``,
 ``config_regs``, the tracking loops and ``symbol_out``. No SRAM is rotated by
 90 degrees.
 
-The top region is 1,172 x 1,720 um. With the planned 17,000 cells at
-15.5 um\ :sup:`2` (263,500 um\ :sup:`2`) and 627,088 um\ :sup:`2` of macros,
-its utilization is 44%. The whole die holds 2,621,000 um\ :sup:`2` of cells
-and macros, also 44%.
+The top region is 1,172 x 1,720 um (2,015,840 um\ :sup:`2`). In run 11,
+placement put 37,680 cells of 576,677 um\ :sup:`2` in it, which is the placed
+design area of 4,515,045 um\ :sup:`2` less the four partitions of
+827,820 um\ :sup:`2` each and the top's macros of 627,088 um\ :sup:`2`. The
+average cell is 15.3 um\ :sup:`2`. With its macros the region's utilization
+is 60%. The whole die holds 2,848,000 um\ :sup:`2` of cells and macros in
+run 11, with 210,978 um\ :sup:`2` of placed cells in each partition, which
+is 48% of the die.
 
 8.3 Routing Layers
 ------------------
