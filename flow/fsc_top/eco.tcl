@@ -498,10 +498,12 @@ set_max_transition 1.5 [current_design]
 set_max_capacitance 0.3 [current_design]
 repair_stage 0.0 0.05
 
-# Setup is then sized, with no new cells, to 0.1 ns to spare, which the
-# new route takes back in part: after routing again, setup read 0.08 ns
-# below what repair had reached.
-repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
+# Setup is then sized, with no new cells, to 0.8 ns to spare, which the
+# new route takes back in part. At 0.1 ns the ECO of run 16 left setup at
+# +0.41 ns before its route and -0.18 ns after it, on the select_fit fanout
+# into the butterfly's data_sum, whose drive-1 buffer and inverter took
+# 1.4 ns on 117 and 70 fF.
+repair_timing -setup -setup_margin 0.8 -sequence "sizeup,swap"
 
 # SRAM inputs' distant weak drivers, the last edit before legalization
 strengthen_sram_drivers 200
