@@ -426,16 +426,19 @@ module fft_engine (
   logic [31:0]      bank_half;
   logic [33:0]      bank_difference;
 
-  always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      bank_sum_re[w]        = 17'($signed(work_a_rdata[w][31:16])) + 17'($signed(work_b_rdata[w][31:16])) + 17'd1;
-      bank_sum_im[w]        = 17'($signed(work_a_rdata[w][15:0])) + 17'($signed(work_b_rdata[w][15:0])) + 17'd1;
-      bank_difference_re[w] = 17'($signed(work_a_rdata[w][31:16])) - 17'($signed(work_b_rdata[w][31:16]));
-      bank_difference_im[w] = 17'($signed(work_a_rdata[w][15:0])) - 17'($signed(work_b_rdata[w][15:0]));
-    end
+  for (genvar w = 0; w < 2; w++) begin : bank
+    assign bank_sum_re[w]        = 17'($signed(work_a_rdata[w][31:16])) + 17'($signed(work_b_rdata[w][31:16])) + 17'd1;
+    assign bank_sum_im[w]        = 17'($signed(work_a_rdata[w][15:0])) + 17'($signed(work_b_rdata[w][15:0])) + 17'd1;
+    assign bank_difference_re[w] = 17'($signed(work_a_rdata[w][31:16])) - 17'($signed(work_b_rdata[w][31:16]));
+    assign bank_difference_im[w] = 17'($signed(work_a_rdata[w][15:0])) - 17'($signed(work_b_rdata[w][15:0]));
   end
 
-  assign bank_half       = {bank_sum_re[tag_bank[2]][16:1], bank_sum_im[tag_bank[2]][16:1]};
+  logic [16:0] selected_sum_re;
+  logic [16:0] selected_sum_im;
+
+  assign selected_sum_re = bank_sum_re[tag_bank[2]];
+  assign selected_sum_im = bank_sum_im[tag_bank[2]];
+  assign bank_half       = {selected_sum_re[16:1], selected_sum_im[16:1]};
   assign bank_difference = {bank_difference_re[tag_bank[2]], bank_difference_im[tag_bank[2]]};
 
   always_comb begin
