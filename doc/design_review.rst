@@ -241,11 +241,98 @@ sign-off's and the flat timing's figures.
      - The top holds 37,680 placed cells in run 11 (37,677 in run 10; 35,930 synthesised
        with ABC's area script, 37,062 with its speed script in run 8)
        against about 20,000 budgeted, because the FFT engine is about twice
-       its planned size.
-     - not met
+       its planned size. The plan was an estimate made before the RTL, and
+       the Specification, section 5, now gives the measured synthesis per
+       unit (finding C-6).
+     - plan corrected
    * - DR-13
      - The work banks' channel is 170 um. Its first detailed route stalled
        at about 720 faults over ``u_work1``, where signals took the gaps
        between the SRAM's Metal4 supply pins for free tracks. With Metal4
        blocked over every SRAM the top routed with no fault.
      - met
+
+4 Closure
+=========
+
+The findings below were raised on the design as it stood after run 11, when
+both levels had given SIGNOFF PASS but ``make signoff`` still exited 1. Each
+names its fix and the run that covers it. Run 17 is ``make signoff`` on run
+16's clean build with a new ECO (run record ``15_closure_signoff``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The correlation and margin scripts ran on the partition only, so the
+       top's correlation figures came from runs by hand and its stage
+       margins were never checked.
+     - major
+     - ``make signoff`` runs both scripts on both levels, each in a target
+       of its own.
+     - run 17, own checks (met)
+   * - C-2
+     - The top closed placement at +0.12 ns and the clock tree at +0.02 ns
+       against margins of 0.87 and 0.44 ns, and its last global route read
+       -0.55 ns against 0.26 ns. On a changed partition (run 12) the binding
+       multiplier path failed sign-off at -0.407 ns.
+     - major
+     - Repair aims at each stage's margin. In the FFT butterfly the twiddle
+       lookup is registered a cycle early, the bank differences and halved
+       sums are formed ahead of the bank select, and the multiplier sums its
+       rows and halves in carry-save rows ahead of one adder.
+       ``sym_tready`` only enables the output register. The ECO sizes setup
+       to 0.8 ns to spare before its route. Run 17: placement +0.86 ns,
+       tree +0.70 ns, global route -0.29 ns, sign-off +0.079 ns, so
+       placement misses by 0.01 ns, the tree's loss (0.62 ns) exceeds its
+       margin and the global route misses.
+     - run 17, margin script (not met, three attempts)
+   * - C-3
+     - The global-route estimate carried 31% more wire capacitance than the
+       extraction at the partition (run 12), and the top's estimate read
+       0.78 ns worse than sign-off, with the cause untraced.
+     - major
+     - The estimate adds a Metal2 wire from every pin to its GCell's centre
+       on top of a route that already matches the routed length. Each
+       level's layer values are per um of the length that the estimate
+       books, and the check compares the flow's value times that length
+       with the extraction, and the total wire capacitance too.
+     - run 17, correlation script (partition met; top TOP_C3)
+   * - C-4
+     - In run 12 a drive-1 buffer on the binding path carried 0.254 pF after
+       the last global route, over the flow's 0.2 pF limit, and its launch
+       clock arrived 0.53 ns after its capture clock.
+     - minor
+     - A repair of slew and load after the stage's last route stopped the
+       stage (EST-0104) and was taken out. In run 16 a drive-1 buffer on
+       0.306 pF and 103 pins over the flow's limits remained after that
+       route. The ECO repairs them on extracted parasitics, and sign-off's
+       electrical checks pass.
+     - run 17, global-route stage report (open)
+   * - C-5
+     - The README said that both levels were signed off while
+       ``make signoff`` exited 1.
+     - minor
+     - The README states sign-off only from one ``make signoff`` with
+       SIGNOFF PASS at every level and every own check passing, and says
+       that the design is not signed off.
+     - README (met)
+   * - C-6
+     - The top synthesises to 35,930 cells against the 17,000 planned.
+     - minor
+     - The unit table of the Specification, section 5, is corrected from
+       the measured synthesis per unit, with the reasons. DR-12 is closed as
+       plan corrected and the pending row ``top_size`` dropped.
+     - Specification, section 5 (met)
+   * - C-7
+     - Run records gave no wall times.
+     - minor
+     - ``make signoff`` writes the wall time of each step to
+       ``build/wall_times.txt``, and the run records give them.
+     - runs 16 and 17 (met)

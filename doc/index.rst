@@ -28,6 +28,8 @@ Output Path        combiner, subcarrier and symbol loops, symbol link and report
 Estimation Engine  FFT engine, estimator and iteration schedule
 Design Review      review findings, fixes and the runs that cover them
 Integration Notes  placement in the chip, clocks, resets, scan, power, hand-off views, risks
+Technology Set-up  the kit's set-up for the flow, cell lists, layers, wire values, use on a later block
+Closure Report     wire RC against OpenRCX and stage margins of both levels
 =================  =======================================================================================
 
 .. toctree::
@@ -42,3 +44,4 @@ Integration Notes  placement in the chip, clocks, resets, scan, power, hand-off 
    design_review
    integration
    technology
+   closure
