@@ -23,7 +23,57 @@ The chip sees only the ports of ``fsc_top``, listed in the Interface
 chapter, section 2. The partition's ports are internal and matter to the
 chip only through the top's views.
 
-2 Clocks
+Pin positions, port budgets and scan chains come from run 11, whose
+floorplan and pin placement later runs kept. Timing, clock, power and IR
+figures come from run 17, the last ``make signoff`` (Run record, section 1),
+whose partition passed sign-off and whose top passed every sign-off check
+but its record. Results and the state of sign-off are kept in the Run
+record and in the README, and a figure that rests on an abstract or
+typical-only view is marked as an estimate.
+
+2 Pins
+======
+
+The pin positions below were read from the top's final routed database of
+run 11. Coordinates are pin centres in um from the die's southwest corner.
+Every signal pin is a rectangle of 0.72 um depth and 0.20 um width at the
+die edge, on Metal3 on the west and east edges and on Metal4 on the north
+and south edges. The sample links and ``core_clk`` are placed by the
+floorplan script at fixed positions, level with the partitions' own pins.
+The other groups are placed by the pin placer inside fixed edge regions,
+and the floorplan of run 12 put every signal pin at the same position as
+run 11.
+
+The pin groups are listed below. In the groups of several ports on the
+north, east and south edges the bits are not in order, and the LEF view
+gives each bit's place.
+
+=====  ======  ==============================================  ====================  ========
+Edge   Layer   Ports                                           Range (um)            Pitch
+=====  ======  ==============================================  ====================  ========
+west   Metal3  ``core_clk``                                    y = 18.90
+west   Metal3  ``core_rst_n``                                  y = 23.10
+west   Metal3  ``ant0_valid``, ``ant0_data[23:0]``             y = 162.12-182.28     0.84 um
+west   Metal3  ``ant1_valid``, ``ant1_data[23:0]``             y = 577.92-598.08     0.84 um
+west   Metal3  ``ant2_valid``, ``ant2_data[23:0]``             y = 993.72-1013.88    0.84 um
+west   Metal3  ``ant3_valid``, ``ant3_data[23:0]``             y = 1409.52-1429.68   0.84 um
+north  Metal4  ``host_clk``, ``host_rst_n``, ``host_t*``       x = 2289.12-2452.32   2.4 um
+east   Metal3  ``sym_t*``                                      y = 1467.48-1624.98   2.1 um
+south  Metal4  ``scan_en``, ``scan_mode``, ``scan_out[7:0]``   x = 2289.12-2310.72   2.4 um
+south  Metal4  ``scan_in[7:0]``                                x = 2344.32-2658.72   uneven
+=====  ======  ==============================================  ====================  ========
+
+In each sample link ``antk_valid`` is the southernmost pin, followed by
+``antk_data[23]`` and on up to ``antk_data[0]``. The links repeat every
+415.80 um, the partition height plus one channel. On the north edge,
+``host_clk`` is at x = 2349.12, ``host_rst_n`` at 2325.12, ``host_tvalid``
+at 2317.92, ``host_tready`` at 2385.12 and ``host_tlast`` at 2447.52. On
+the east edge, ``sym_tvalid`` is at y = 1580.88, ``sym_tready`` at 1515.78,
+``sym_tdest`` at 1509.48 and ``sym_tlast`` at 1494.78. Section 6 gives the
+scan pins by chain. The edges hold 102 pins on the west, 69 on the north,
+76 on the east and 18 on the south. Section 8 gives the supply pins.
+
+3 Clocks
 ========
 
 ``core_clk`` enters at the southwest corner, where the chip's clock pad
@@ -35,20 +85,93 @@ the west channel and under each partition to the partition's clock pin on
 its south edge at mid-length. Each partition carries its own tree from that
 pin, and its timing views include that latency. The insertion delay from the
 ``core_clk`` pin of ``fsc_top`` to any flop or SRAM must stay within 5.1 ns,
-and the aim is 4.0 ns. The chip's own tree must treat that figure as the
-block's internal latency and balance its other ``core_clk`` sinks to it. The
-SRAM clock pins are fed about 0.7 ns ahead of the flops on purpose, to meet
-the macros' hold times, and must not be rebalanced.
+and the aim is 4.0 ns. The chip's own tree must treat the block's insertion
+delay as its internal latency and balance its other ``core_clk`` sinks to
+it. The SRAM clock pins are fed about 0.7 ns ahead of the flops on purpose,
+to meet the macros' hold times, and must not be rebalanced.
 
-3 Resets
+The flat timing check of run 17, over both levels on sign-off's netlists and
+extracted parasitics, measured the figures below at the ``core_clk`` pin.
+
+=====================================  ============  ============  ======
+Figure                                 Slow corner   Fast corner   Limit
+=====================================  ============  ============  ======
+insertion delay to any flop or SRAM    2.904 ns      1.362 ns      5.1 ns
+skew over the flops of both levels     0.468 ns      0.296 ns      0.7 ns
+=====================================  ============  ============  ======
+
+A chip-level timing run with the top's Liberty view sees the clock tree as
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
+pin. The values below were read from the views that ``make handoff`` wrote
+from run 17's databases (section 9). Each cell gives the rise
+and then the fall value.
+
+============  ========================  ========================  ========================
+Clock pin     Slow, min / max (ns)      Typical, min / max (ns)   Fast, min / max (ns)
+============  ========================  ========================  ========================
+``core_clk``  1.502, 1.570 /            0.962, 1.023 /            0.672, 0.704 /
+              2.709, 2.798              1.785, 1.869              1.278, 1.322
+``host_clk``  0.805, 0.789 /            0.526, 0.518 /            0.367, 0.359 /
+              1.050, 1.024              0.685, 0.669              0.473, 0.463
+============  ========================  ========================  ========================
+
+The view's largest ``core_clk`` latency at the slow corner is 0.11 ns below
+the flat check's insertion delay. Until the difference is explained, the
+flat figure is the one to balance the chip's tree to (section 11).
+
+4 Port Budgets
+==============
+
+The block is timed against the external delays below, which the chip must
+meet at the pins. An input delay is the time after the clock edge by which
+the chip must deliver the input at the pin. An output delay is the time
+that the chip's path beyond the pin may take, so the output is valid at the
+pin by the period less that delay. Every minimum delay is 0 ns, so the chip
+must hold each input until the edge and may capture each output with no
+further hold margin. Delays count from the clock's mean arrival at the
+block's registers (Specification, section 7), and the SDC that sign-off
+read names a register at that mean as each delay's reference pin. On run
+11's database and extraction, sign-off's own clock-arrival procedure puts
+that mean 2.479 ns behind the ``core_clk`` pin at the slow corner and
+1.127 ns at the fast corner, and 1.061 and 0.463 ns behind the
+``host_clk`` pin.
+
+================  ===============================================  =====  ===========  ============  ============
+Interface         Ports                                            Clock  Input delay  Output delay  Output valid
+================  ===============================================  =====  ===========  ============  ============
+sample links      ``ant*_valid``, ``ant*_data``                    core   3.90 ns
+host stream       ``host_tvalid``, ``host_tdata``, ``host_tlast``  host   6.40 ns      6.40 ns       9.60 ns
+                  in, ``host_tready`` out
+symbol stream     ``sym_tready`` in, ``sym_tvalid``,               core   4.35 ns      4.35 ns       4.35 ns
+                  ``sym_tdata``, ``sym_tkeep``, ``sym_tlast``,
+                  ``sym_tdest`` out
+scan, chains 0-6  ``scan_in[6:0]``, ``scan_out[6:0]``              core   4.35 ns      4.35 ns       4.35 ns
+scan, chain 7     ``scan_in[7]``, ``scan_out[7]``                  host   4.35 ns      4.35 ns       11.65 ns
+scan controls     ``scan_en``, ``scan_mode``                       both   4.35 ns
+================  ===============================================  =====  ===========  ============  ============
+
+The table holds for mode ``func``, with ``core_clk`` at 115 MHz and
+``host_clk`` at 62.5 MHz (16.0 ns). The SDC rounds the ``core_clk`` period
+to 8.70 ns, 4 ps longer than the 8.696 ns of 115 MHz. In mode ``func``
+``scan_en`` and ``scan_mode`` are held at 0 by case analysis, and the scan
+budgets apply only where a path remains. In mode ``shift`` both clocks run
+at 40 ns, and every input and output delay is 16.0 ns against its own
+clock, so every output is valid 24.0 ns after the edge. The reset pins are
+asynchronous and carry no budget at the chip, and inside the block each
+reaches both domains' synchronizers within one ``core_clk`` period.
+
+5 Resets
 ========
 
 The two reset pins are active low and asynchronous. Each is asserted at
 once and released through a synchronizer in its own domain. The chip may
 assert either reset alone, or both in any order, and both clocks must run
-while a reset is asserted. The minimum length of each reset is given in the
-Host Interface chapter, section 8.2. At power-up both resets must be held
-for at least that length after both clocks are stable.
+while a reset is asserted. Every reset, core or host, alone or together,
+must be held low for at least 16 ``core_clk`` cycles and at least 8
+``host_clk`` cycles, 139.2 ns at the nominal clocks. The rule covers every
+ratio of the host to the core period from 0.5 to 3.5 (Host Interface
+chapter, section 8.2). At power-up both resets must be held for at least
+that length after both clocks are stable.
 
 ``host_tready`` is low while the host reset is asserted and falls within
 three ``host_clk`` cycles of a core reset. While the core reset is asserted,
@@ -58,21 +181,68 @@ must write the whole configuration again after it. A host reset keeps the
 registers, but packets that it interrupts, or that were not yet applied,
 must be sent again.
 
-4 Scan
+6 Scan
 ======
 
 The block has full scan with scan flops and clock gates throughout. Its scan
 ports are ``scan_en``, ``scan_mode``, ``scan_in[7:0]`` and
-``scan_out[7:0]`` on the south edge. Each partition has four chains of its
-own. In the RTL the ports stand unconnected and ``scan_out`` is tied to 0.
-The chains are inserted by the scan stage of the flow.
+``scan_out[7:0]`` on the south edge. In the RTL the ports stand unconnected
+and ``scan_out`` is tied to 0. The chains are inserted by the scan stage of
+the flow at placement.
 
 Shift runs at 25 MHz on both clocks with ``scan_en`` = 1 and
 ``scan_mode`` = 1. ``scan_mode`` bypasses the reset synchronizers, so the
 reset pins act directly on every flop during test. In functional operation
 both must be held at 0.
 
-5 Power
+The block has eight chains, listed below from the scan chain reports of
+both levels' placement in run 11. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. Each partition has four chains of its own, of 293 flops
+(chain 0) and 294 flops (chains 1 to 3), and the top's chains 0 to 6 pass
+through them. Pin positions are x on the south edge.
+
+=====  ===========  ============  =========  ======  =========  ===================================
+Chain  ``scan_in``  ``scan_out``  Clock      Length  Top flops  Partition chains included
+=====  ===========  ============  =========  ======  =========  ===================================
+0      2603.52      2303.52       core_clk   1,260   379        ``u_ant0`` 0, 1, 2
+1      2495.52      2298.72       core_clk   1,261   380        ``u_ant0`` 3, ``u_ant1`` 0, 1
+2      2538.72      2296.32       core_clk   1,261   673        ``u_ant1`` 2, 3
+3      2435.52      2305.92       core_clk   1,261   674        ``u_ant2`` 0, 1
+4      2658.72      2291.52       core_clk   1,261   673        ``u_ant2`` 2, 3
+5      2430.72      2310.72       core_clk   1,261   674        ``u_ant3`` 0, 1
+6      2344.32      2293.92       core_clk   1,261   673        ``u_ant3`` 2, 3
+7      2387.52      2308.32       host_clk   668     668        none
+=====  ===========  ============  =========  ======  =========  ===================================
+
+The chains hold 9,494 flops in all, of which 4,700 are in the partitions.
+The longest chain takes 1,261 shift cycles, 50.4 us at 25 MHz. In run 11
+every chain of both levels passed the scan flush simulation on the final
+netlists, and a chain with one link cut failed it.
+
+7 SRAM Test Pins
+================
+
+Each of the 15 SRAMs is a kit macro behind a wrapper, and the wrappers tie
+the macros' test and option pins as below. The two-port macros have each
+pin on ports A and B, and the single-port macros on port A only.
+
+================================  ========  ================================
+Pin                               Tied to   Effect
+================================  ========  ================================
+``*_DLY``                         1         delay option (Specification, section 6)
+``*_BM[31:0]``                    all ones  every bit of a word is written
+``*_BIST_EN``                     0         BIST port never selected
+``*_BIST_CLK``, ``*_BIST_MEN``,   0         BIST port idle
+``*_BIST_WEN``, ``*_BIST_REN``,
+``*_BIST_ADDR``, ``*_BIST_DIN``,
+``*_BIST_BM``
+================================  ========  ================================
+
+The read enable ``*_REN`` is not tied but driven as the inverse of the write
+enable. The chip has no access to the macros' BIST ports, and scan covers
+the wrappers' registers around the macros but not the arrays.
+
+8 Power
 =======
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its
@@ -81,43 +251,77 @@ their ends on the west and east edges. The top routes signals up to
 TopMetal1 and uses TopMetal2 for power only, so the chip's grid can join the
 block only on TopMetal2.
 
+Each net has 21 straps of 10 um width. The ``VDD`` straps are centred at
+y = 11.40 um and every 83.16 um up to 1674.60 um, and each ``VSS`` strap
+lies 15.00 um north of its ``VDD`` strap, from 26.40 to 1689.60 um. The
+top's feed-point report of run 11 places the feed points of every strap at
+x = 1.00 and x = 3439.00 um, 84 in all, and sign-off's IR analysis fed the
+grid at the same points.
+
 Inside the block, TopMetal2 connects down to the TopMetal1 straps of the top
 region and of every partition. The partitions route signals on Metal1 to
 Metal5, and their supply pins are TopMetal1 straps. The SRAMs' supply pins
 on Metal4 are joined by Metal5 straps. The block's static IR drop from its
 TopMetal2 feed points to any cell is held to 36 mV, of which 24 mV fall in
 the top's grid and 12 mV inside the partitions (Specification, section 10).
-Drop in the chip's own grid up to those feed points comes on top.
+Drop in the chip's own grid up to those feed points comes on top. Sign-off
+of run 17 measured a worst drop of 2.89 mV in the top (0.24% of 1.2 V) and
+0.60 mV in the partition (0.050%).
 
-6 Hand-off Views
+The power figures below are sign-off's of run 17, for mode ``func`` at the
+typical corner (1.20 V, 25 C) with extracted parasitics. Switching activity
+comes from the bench's workload test in a zero-delay simulation, so glitch
+power is left out and every figure is an estimate. Sign-off reports no power
+for mode ``shift``.
+
+=====================================  ==========  ==========  ==========  ==========
+Level                                  Internal    Switching   Leakage     Total
+=====================================  ==========  ==========  ==========  ==========
+``fsc_antenna``, each placement        21.63 mW    5.31 mW     0.003 mW    26.94 mW
+``fsc_top`` own logic and SRAMs        40.01 mW    13.17 mW    0.010 mW    53.19 mW
+``fsc_top`` with its four partitions   126.55 mW   34.41 mW    0.024 mW    160.97 mW
+=====================================  ==========  ==========  ==========  ==========
+
+Of the top's own 53.19 mW, 9.75 mW are in its seven SRAMs and 18.77 mW in
+its clock network.
+
+9 Hand-off Views
 ================
 
-The views handed to chip integration are listed below. Each is built by the
-project's Makefile from the final routed database of its level.
+The views handed to chip integration are built by ``make handoff`` from the
+final routed database of each level, sign-off's extraction and the SDC that
+sign-off read. They are listed below.
 
-====================  ==================================  ===============================================  ==================================
-View                  Level                               Corner or mode                                   Use
-====================  ==================================  ===============================================  ==================================
-GDS                   ``fsc_top`` with partitions merged                                                   assembly, DRC and LVS
-LEF abstract          ``fsc_top``, ``fsc_antenna``                                                         chip placement and routing
-Liberty timing model  ``fsc_top``, ``fsc_antenna``        slow_1p08V_125C, fast_1p32V_m40C, typ_1p20V_25C  chip timing and power
-Verilog netlist       ``fsc_top``, ``fsc_antenna``                                                         chip netlist, LVS, gate simulation
-SPEF                  ``fsc_top``, ``fsc_antenna``        slow and fast                                    flat timing
-SDC                   ``fsc_top``, ``fsc_antenna``        ``func``, ``shift``                              constraints by mode
-====================  ==================================  ===============================================  ==================================
+====================  ===================================  ===============================================  ==============================
+View                  Level                                Corner or mode                                   Use
+====================  ===================================  ===============================================  ==============================
+GDS                   ``fsc_top`` with partitions merged,                                                   assembly, DRC and LVS
+                      ``fsc_antenna`` alone
+LEF abstract          ``fsc_top``, ``fsc_antenna``                                                          chip placement and routing
+Liberty timing model  ``fsc_top``, ``fsc_antenna``         slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C  chip timing and power
+Verilog netlist       ``fsc_top``, ``fsc_antenna``         without supply pins                              chip netlist, gate simulation
+Verilog netlist       ``fsc_top``, ``fsc_antenna``         with supply pins                                 LVS, power-aware simulation
+SPEF                  ``fsc_top``, ``fsc_antenna``         the three corners, from sign-off's extraction    flat timing
+SDC                   ``fsc_top``, ``fsc_antenna``         ``func`` and ``shift`` at each corner, as        constraints by mode and corner
+                                                           sign-off read them
+MANIFEST.txt          both                                                                                  MD5 sums and the commit
+====================  ===================================  ===============================================  ==============================
 
 Each Liberty view is written in a session with only its own corner loaded.
 With several corners loaded, a fast view can carry the slow clock-to-output
 and hide hold misses at the level above. The kit's SRAMs have no view at
 -40 C, so their fast view at -55 C is used at the fast corner.
 
-Figures in the Specification are plans and estimates until the first runs
-of each level replace them. Results and the state of sign-off are kept in
-the run table under ``runs/`` and in the README. A figure that rests on an
-abstract or typical-only view is marked there as an estimate.
+The manifest also states whether the working tree was clean and lists every
+path that differed from the commit. ``make handoff`` ends with
+``make handoff-check``, which reads every view once with the tool that
+consumes it and repeats no sign-off check. It checks the LEF's pins and
+supply layers, the ports of each Liberty view, the linking of both
+netlists, the annotation of each SPEF, each SDC's reading and the GDS's
+top cell and macros.
 
-7 Known Risks
-=============
+10 Known Risks
+==============
 
 The risks below come from the specification's own known risks. Each names
 where it is handled and what measures it.
@@ -157,3 +361,43 @@ where it is handled and what measures it.
        The mean of the corrections is removed at every update, so the loop
        keeps the latency fixed.
      - workload run, ``iteration_cycles``
+
+11 Items Not Signed Off
+=======================
+
+The items below were open at the time of writing. The list will be
+refreshed from the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Item
+     - State
+     - Recorded in
+   * - Stage margins of the top
+     - The top closes placement at +0.86 ns against its 0.87 ns margin, its
+       clock tree loses 0.621 ns to sign-off against 0.44 ns, and its last
+       global route reads -0.29 ns against 0.26 ns (run 17). Sign-off setup
+       is met at +0.079 ns.
+     - sign-off's pending list, README Status
+   * - Top record and release
+     - The top's figures of run 17 were written to the record by a second
+       sign-off of the same layout. No release run has been made.
+     - Run 15 to 17 record, README Status
+   * - Sources after run 17
+     - ``rtl/fft_engine.sv`` was rewritten after run 17 so that Icarus can
+       elaborate it, with the same logic. Its synthesis differs from run 17's
+       (37,753 against 37,660 cells), so the top on main has not been through
+       the flow.
+     - Run 15 to 17 record, section 3
+   * - Clock latency of the top's Liberty view
+     - The view's largest ``core_clk`` latency lies below the flat
+       check's insertion delay (section 3), for reasons not yet traced.
+     - this chapter
+   * - Hand-off views
+     - ``make handoff`` on run 17's build, from a clean tree at commit
+       7a6c1bf, wrote 16 files for each level with their manifest, and
+       every read-back passed (83 items). The views are of a layout that
+       is not signed off (this section).
+     - this chapter, section 9
