@@ -34,6 +34,13 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 11     fsc_top      sign-off     +0.099       0.00      +0.028     0           0          37,680      `11_clock_balance.rst`_
 12     fsc_antenna  sign-off     +1.67        0.00      +0.080     0           0          16,056      `12_partition_rc.rst`_
 12     fsc_top      sign-off     -0.407       -0.48     not kept   0           not run    not kept    `12_partition_rc.rst`_
+13     fsc_top      glob. route  -0.12        -0.66     not kept   0           not run    not kept    `13_closure_trials.rst`_
+14     fsc_antenna  glob. route  +1.67        0.00      not kept   0           not run    not kept    `13_closure_trials.rst`_
+15     fsc_top      placement    +0.86        0.00      not run    not run     not run    not kept    `15_closure_signoff.rst`_
+16     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `15_closure_signoff.rst`_
+16     fsc_top      sign-off     -0.177       -0.77     not kept   0           not run    38,821      `15_closure_signoff.rst`_
+17     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `15_closure_signoff.rst`_
+17     fsc_top      sign-off     +0.079       0.00      +0.052     0           0          38,821      `15_closure_signoff.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -45,7 +52,11 @@ figures are sign-off's, and so are run 11's (run 10's partition and routed
 top, with the ECO of commit 62dae59). Run 12 (commit f5d6034, since
 reverted) rebuilt both levels with fitted wire values in the partition's
 flow; its top figures are sign-off's setup check, stopped before the other
-checks had run. Hold at the partition is before the clock tree, where every
+checks had run. Runs 13 and 14 are trials to the global route, and their rows give the
+last trial of each level (13c and 14b in their record). Run 15 stopped in
+the top's global route. Run 16's top figures are sign-off's setup check;
+the run was stopped in the top's DRC. Run 17 reused run 16's stages up to
+the top's detailed route and ran a new ECO (commit 722d278). Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
 database.
@@ -59,6 +70,8 @@ database.
 .. _10_top_closure.rst: 10_top_closure.rst
 .. _11_clock_balance.rst: 11_clock_balance.rst
 .. _12_partition_rc.rst: 12_partition_rc.rst
+.. _13_closure_trials.rst: 13_closure_trials.rst
+.. _15_closure_signoff.rst: 15_closure_signoff.rst
 
 The RC correlation and stage-margin figures of the signed-off partition are
 in `08_correlation.rst`_.
