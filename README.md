@@ -13,95 +13,108 @@ host link.
 
 ![Routed top level](runs/fsc_top_final.png)
 
-The picture is the routed top of run 11 (`runs/index.rst`): the four
+The picture is the routed top of run 17 (`runs/index.rst`): the four
 partitions along the west side, the top's logic column, and the SRAM pairs
 against the east edge with their channels.
 
 ## Status
 
-Both levels are signed off. The figures below come from run 11, `make
-signoff` in a clean clone at commit fe33202 (flow of commit 62dae59),
-which reused run 10's stages up to the top's detailed route by their content
-hashes, ran the top's ECO, finish and GDS anew, `signoff` in full on both
-levels and the project's own checks; `runs/11_clock_balance.rst` has the
-details. The flow on main differs from that commit's only by two
-tidy-ups, each checked against run 11: commit 3712c7c moved the
-partition's SDC copy into one procedure (the partition's views, clock
-profile and SDC copies, written again from run 11's partition, were
-identical), and commit 7ceef56 tidied the ECO's clock balance (run again on
-run 11's routed top, it wrote a byte-identical database).
+The design is not signed off: the top misses three of its stage margins.
+Everything else that sign-off and the project's own checks judge passes on
+one layout. The figures below come from run 17, `make signoff` with 12
+threads, started at commit 722d278 and signing off at 7a6c1bf, which only
+adds the partition's record (`runs/15_closure_signoff.rst`). Run 17 ran in the
+clean clone of run 16 (commit 6694c5e, empty build folder) and reused run
+16's stages up to the top's detailed route by their content hashes. It ran
+the top's ECO of commit 722d278, finish and GDS anew, then `signoff` on both
+levels and every own check of both levels. The sources on main differ from
+commit 7a6c1bf in documents, run records, `runs/signoff.csv`,
+`signoff/pending` and the text of `rtl/fft_engine.sv` (below).
 
-- `fsc_antenna`: SIGNOFF PASS (28 checks passed).
-- `fsc_top`: SIGNOFF PASS on the record run: a second whole sign-off of
-  run 11's layout with `--record`, which wrote its figures to
-  `runs/signoff.csv`. Within `make signoff` the top passed 29 checks and
-  failed `record` alone, whose file still held run 10's figures. Setup and
-  hold are met in both modes at every corner (setup +0.099 ns at the slow
-  corner, hold +0.028 ns at the fast one), every SRAM input is within its
-  slew limit (worst 0.518 ns against 0.595 at slow), and DRC, LVS, routing,
-  antennas, parasitics, the grid and IR drop, clocks, equivalence, the
-  bench, gate-level simulation, coverage and mutants pass.
-- Own checks: flat setup, hold, skew (0.440 ns slow, 0.245 ns fast) and
-  insertion delay across both levels are met, the scan flush passes on every
-  chain of both levels and fails on a cut one, the four-state reset
-  simulation shows no unknown control output, the partition's utilization
-  is 51.5%. The partition's RC correlation fails (row `rc_correlation`),
-  so `make signoff` ends with an error from that check alone.
-- Open, in `signoff/pending`: `rc_correlation` and `top_size` (35,930
-  synthesised cells against about 17,000, design review DR-12). Run 12
-  rebuilt both levels with the correlation check's fitted wire values in
-  the partition's flow (commit f5d6034): the partition improved (setup
-  +1.67 ns, hold +0.080 ns), but the top missed setup by 0.407 ns in the
-  FFT engine's multiplier, and the check's WNS estimate still failed, so
-  the change was reverted (`runs/12_partition_rc.rst`). Run 12 also shows
-  how thin the top's setup margin is: the multiplier path that binds at
-  +0.099 ns in run 11 failed on a changed partition, after its last global
-  route left a drive-1 buffer on 0.254 pF (over the flow's own 0.2 pF) and
-  0.53 ns of clock skew on it; not yet followed up. Figures that the
-  flow makes from its own parasitics are estimates; the table gives
-  sign-off's and the own checks' figures.
+- `fsc_antenna`: SIGNOFF PASS inside `make signoff` (29 checks, `record`
+  included). Its record was written by a separate sign-off of the same
+  partition (run 16), and run 17 reproduced it.
+- `fsc_top`: 29 checks passed inside `make signoff`, and only `record`
+  failed, because `runs/signoff.csv` held run 11's figures. A second
+  whole sign-off of run 17's layout with `--record` wrote the top's figures
+  and gave SIGNOFF PASS (29 checks passed, `record` not applicable).
+  Setup and hold are met in both modes at every corner, and DRC, LVS, routing, antennas, parasitics, the grid and IR drop, clocks,
+  equivalence, the bench, gate-level simulation, coverage and mutants pass.
+- Own checks: flat setup, hold, skew and insertion delay across both levels,
+  the scan flush of every chain and the partition's utilization pass. The
+  wire correlation passes on both levels, and the partition meets every
+  stage margin. The top's stage margins fail three of six checks (below).
+  The four-state reset simulation could not run in run 17: Icarus cannot
+  elaborate two lines of run 17's `fft_engine.sv` (a loop index and a
+  part-select of a variable index). Commit f8bf621 rewrote them as a
+  generate loop and a named select; the same check then passes (0 unknown
+  outputs), but the top's synthesis of that text differs (37,753 against
+  37,660 cells), so main's top has not been through the flow.
+- Open, in `signoff/pending`: `stage_margins`, the top's placement at
+  +0.86 ns (margin 0.87 ns), its clock tree's loss of 0.621 ns (margin
+  0.44 ns) and its last global route at -0.29 ns (margin 0.26 ns), after
+  three attempts. `rc_correlation` and `top_size` are closed.
 
-| Target | Specification | Measured (run 11, flow of commit 62dae59; open items marked) | Source |
+| Target | Specification | Measured (run 17, commit 7a6c1bf) | Source |
 |---|---|---|---|
-| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.35 ns; top +0.099 ns (func), +6.67 ns (shift); flat +0.099 ns (func), +6.67 ns (shift) | sign-off, own flat timing |
-| Hold (slow and fast) | >= 0 | partition +0.042 ns; top +0.028 ns (fast); flat +0.028 ns (fast), +0.049 ns (slow) | sign-off, own flat timing |
-| Skew over flops, both levels | 0.7 ns | 0.440 ns slow, 0.245 ns fast (flat) | own flat timing |
-| Insertion delay to flops and SRAMs | 5.1 ns | 2.89 ns slow at most (flat) | own flat timing |
-| Slew at SRAM inputs | 0.595 ns slow, 0.476 ns typical | 0.518 ns slow, 0.304 ns typical at worst | sign-off |
-| Static IR drop | 2% top, 1% partition | top 0.22%, partition 0.057% | sign-off |
+| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.671 ns; top +0.079 ns (func), +6.69 ns (shift); flat +0.079 ns | sign-off, own flat timing |
+| Hold (slow and fast) | >= 0 | partition +0.073 ns; top +0.052 ns (fast); flat +0.052 ns (fast), +0.061 ns (slow) | sign-off, own flat timing |
+| Skew over flops, both levels | 0.7 ns | 0.468 ns slow, 0.296 ns fast (flat) | own flat timing |
+| Insertion delay to flops and SRAMs | 5.1 ns | 2.90 ns slow at most (flat) | own flat timing |
+| Static IR drop | 2% top, 1% partition | top 0.24%, partition 0.050% | sign-off |
 | Throughput | 100% | 100% | bench `test=workload` |
 | Pin-to-sum latency | at most 14 + D cycles | 12 cycles at D = 0 | bench `test=workload` |
 | Estimation iteration | at most 10,240 cycles | 8,004 cycles | bench `test=workload` |
-| Partition cells (TAPS = 4) | about 15,000 | 16,093 placed, 15,238 synthesised | sign-off |
-| Partition utilization | 52% | 51.5% | own utilization check |
-| Top cells | about 17,000 | open: 35,930 synthesised, 37,680 placed (row `top_size`) | sign-off |
-| Scan shift, every chain | flushed on final netlists | 8 top chains and 4 per partition pass; a cut link fails | own scan simulation |
-| Four-state reset | no unknown control output | 0 unknown | own Icarus simulation |
-| RC correlation, stage margins | within 5%, within 0.15 ns | open: the partition misses RC (row `rc_correlation`), margins hold; the top's own values within 5% but Metal5 (+12.9%) | own checks of run 11; the top's in `runs/10_top_closure.rst` |
-| Coverage (CI) | 90% lines and branches | top 96.5% / 95.4%, partition 95.8% / 93.8% | sign-off of run 11; in CI since commit 8490dbe |
+| Placed cells | about 77,000 (15,000 a partition, top corrected to about 39,400) | 103,017: 16,049 a partition, 38,821 in the top; top synthesis 37,660 | sign-off |
+| Partition utilization | 52% | 51.4% | own utilization check, sign-off |
+| Die outline (goal) | top 5,916,800 um2, partition 827,820 um2 | 3,440 x 1,720 um and 2,190 x 378 um | sign-off `goals` |
+| Per-layer wire R and C | within 5% of OpenRCX | partition within 1.1% and top within 2.2% on every layer; estimated wire capacitance -0.57% and +1.78% | own correlation check |
+| Post-route WNS from estimates | within 0.15 ns of extracted | partition 0.000 ns; top 0.070 ns | own correlation check |
+| Stage margins (setup at slow) | placement 0.87, tree 0.44, global route 0.26 ns | partition +1.07, +1.66, +1.67 ns, losses under margin; top +0.86, +0.70, -0.29 ns, tree loss 0.62 ns (open) | own margin check |
+| Coverage | 90% lines and branches | top 96.6% / 95.4% | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | sign-off |
-| Power (estimate) | none stated | top 161.3 mW with each partition's 27.18 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
+| Power (estimate) | none stated | top 161.0 mW with each partition's 26.9 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
 
 `TAPS` is 4. A first Yosys synthesis of the partition counted 8,507, 12,903
 and 14,425 cells at 2, 4 and 6 taps; at 4 taps the placed partition holds
-15,644 cells, and at the same ratio 2 and 6 taps would place about 10,300 and
-17,500 (an estimate), so 4 comes nearest 15,000. The top is about twice its
-planned size, mostly in the FFT engine.
+about 16,000 cells, so 4 comes nearest 15,000. The top's planned 17,000
+cells were an estimate; the Specification, section 5, gives its measured
+synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
+
+Weaknesses known and not closed:
+- The top's placement closes at +0.86 ns, 0.01 ns under its margin, with
+  repair aimed at the margin; three changes (repair to the margin, the
+  engine's registered twiddle lookup, carry-save rows and bank-side sums,
+  and the output register's enable) moved it from +0.12 ns, and the last
+  paths are the engine's scaling register and the output register.
+- The global-route stage reads -0.29 ns: a drive-1 placement buffer on
+  0.306 pF and 103 pins over the flow's slew and load limits remain after
+  its last route (finding C-4). A repair after that route stopped the
+  stage (EST-0104) and was taken out; the ECO repairs them on extracted
+  parasitics.
+- The top's ECO routes the design again and lost 0.6 to 0.7 ns of setup in
+  runs 16 and 17 (+0.77 ns after its sizing, +0.079 ns at sign-off).
+- Mutants that survive: three at the top and four in the partition. Two of
+  the top's are caught by checks in the unit benches (the top bench may not
+  reach inside the design); the third (the estimator's write data while no
+  write is valid) is equivalent.
 
 ## RTL freeze
 
-The RTL is frozen at commit 368e193, the last change under `rtl/`; every
-run since, runs 7 to 11 among them, was built from it. Later RTL changes
-need a reason from a report, a review or a failing test. Runs 10 and 11
-called for none: the top's setup miss of run 8, its SRAM input slews and
-the flat skew were closed in the flow (the top's own wire parasitics, full
-TopMetal1 capacity over the SRAMs, and the ECO).
+The RTL was frozen at commit 368e193 until run 12. The closure work changed
+it where the top's placed and routed paths gave the reason (runs 13 to 16):
+the FFT butterfly's twiddle lookup, bank-side differences and sums, the
+complex multiplier's carry-save rows, and the symbol output register's
+enable (commits 31c4aac, 8fdeda8, 8e9995f, 6f786a0). Each went through the
+engine and output unit benches, the top bench, coverage and mutants, and no
+result word changed. Latency stays at 12 cycles and the iteration at 8,004.
 
 The outline follows from the signed-off partition: 226,452 um2 of cells and
 200,139 um2 of SRAMs (two macros) at 52% give 820,400 um2, which the
-partition's 2,190 x 378 um outline (100 rows, 51.5%) holds. The die is the
+partition's 2,190 x 378 um outline (100 rows, 51.4%) holds. The die is the
 2:1 rectangle of 3,440 x 1,720 um, long side east-west, with the four
-partitions stacked along its west side.
+partitions stacked along its west side. Both outlines are goals of the
+locked limits.
 
 ## Layout of the repository
 
@@ -132,5 +145,10 @@ It runs the unit benches and own checks, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition's flow through
 placement with its gate, the top's synthesis, `signoff run --early` at both
 levels and the floorplan check. `.ci/run` installs what it needs and calls
-it. `make signoff` rebuilds both levels and runs the full sign-off; it takes
-hours and runs outside CI.
+it. `make signoff` rebuilds both levels and runs the full sign-off and the
+own checks of both levels, outside CI; at 12 threads it took about
+90 minutes from an empty build (run 16 and 17), and it writes each step's
+wall time to `build/wall_times.txt`. `make handoff` then builds the
+hand-off views of both levels with a manifest and reads each one back
+(Integration Notes, section 9); on run 17's build it took about two
+minutes.
