@@ -97,7 +97,9 @@ Weaknesses known and not closed:
 - Mutants that survive: three at the top and four in the partition. Two of
   the top's are caught by checks in the unit benches (the top bench may not
   reach inside the design); the third (the estimator's write data while no
-  write is valid) is equivalent.
+  write is valid) is equivalent. The partition's four (two on the
+  snapshot's reset and read request, one on the register write enable,
+  one on a constant bit of the snapshot read) have no better test yet.
 
 ## RTL freeze
 
@@ -105,7 +107,8 @@ The RTL was frozen at commit 368e193 until run 12. The closure work changed
 it where the top's placed and routed paths gave the reason (runs 13 to 16):
 the FFT butterfly's twiddle lookup, bank-side differences and sums, the
 complex multiplier's carry-save rows, and the symbol output register's
-enable (commits 31c4aac, 8fdeda8, 8e9995f, 6f786a0). Each went through the
+enable (commits 31c4aac, 8fdeda8, 8e9995f, 6f786a0), and commit f8bf621
+rewrote two lines of the engine so that Icarus elaborates them. Each went through the
 engine and output unit benches, the top bench, coverage and mutants, and no
 result word changed. Latency stays at 12 cycles and the iteration at 8,004.
 
