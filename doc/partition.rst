@@ -407,7 +407,16 @@ traces cycle by cycle. Table 9 lists the cases.
    valid_gaps                  sparse valid samples through a fractional delay
    reset_midstream             reset during traffic, capture and reads, accesses after reset
    interpolator_saturation     half-sample delay of a full-scale square wave
+   reset_at_snap_done          reset for three cycles and for one in the cycle of ``snap_done``
+   idle_register_bus           register addresses and data on the bus with ``reg_wr_en`` low
    =========================== ===============================================================
+
+The last two cases are built by ``tests/unit/antenna/port_cases.py``, since
+a case file cannot hold a busy bus without its strobe. In every case the
+testbench also holds three port rules: every output is 0 while
+``core_rst_n`` is low, ``snap_done`` is high only 258 cycles after a
+``snap_start``, and ``snap_rd_data`` is 0 unless ``snap_rd_en`` was high
+4 cycles before.
 
 ``tests/unit/antenna/check_latency.py`` measures the latency on the RTL: at
 f = 0 from the lag at which ``out_data`` repeats the input, and at f = 63
@@ -424,7 +433,7 @@ scripts on the current RTL.
    Run                                                    Result
    ====================================================== ===========================================
    ``run_compare.py --taps 2 3 4 5 6 --simulator icarus`` 40 runs pass, no unknown output
-   ``run_compare.py --taps 2 3 4 5 6`` (Verilator)        40 runs pass
+   ``run_compare.py --taps 2 3 4 5 6`` (Verilator)        50 runs pass
    ``check_latency.py`` (Verilator, TAPS 4)               10 edges, 10.99 at f = 63, pass
    ``check_latency.py --taps T --simulator icarus``       9, 9, 10, 10, 11 edges for T = 2 to 6, pass
    ``run_primitives.py``                                  pass, collision flagged in both tools

@@ -25,6 +25,7 @@ plus D. The exit status is 1 on any difference or on a failed simulation.
   check_latency.py                      TAPS 4, Verilator
   check_latency.py --taps 6 --simulator icarus
   check_latency.py --expected 9         a wrong figure: the run must fail
+  check_latency.py --rtl DIR            the partition's sources from DIR
 """
 
 import argparse
@@ -104,6 +105,8 @@ def main():
     parser.add_argument("--taps", type=int, default=4)
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--expected", type=int, help="expected integer latency in edges")
+    parser.add_argument("--rtl", default=harness.RTL, metavar="DIR",
+                        help="RTL folder (default rtl/); set ANTENNA_BUILD to keep the default build")
     arguments = parser.parse_args()
 
     expected = arguments.expected
@@ -112,7 +115,7 @@ def main():
     directory = harness.BUILD_ROOT / "runs" / f"latency_{arguments.simulator}_taps{arguments.taps}"
     failures = []
     try:
-        runner = harness.build(arguments.simulator, arguments.taps)
+        runner = harness.build(arguments.simulator, arguments.taps, rtl=arguments.rtl)
         measured = integer_latency(runner, directory)
         fitted = {delay: fitted_latency(runner, directory, arguments.taps, delay, expected)
                   for delay in (0, 37)}

@@ -217,9 +217,11 @@ def run_command(command, log_path, cwd=None):
     return result.returncode
 
 
-def build(simulator, taps, testbench=TESTBENCH, top="tb_fsc_antenna", sources=None, tag=""):
+def build(simulator, taps, testbench=TESTBENCH, top="tb_fsc_antenna", sources=None, tag="",
+          rtl=RTL):
     """Compile the testbench and return the command that runs it. taps None: no TAPS."""
-    sources = [RTL / name for name in (sources or PARTITION_SOURCES)]
+    rtl = pathlib.Path(rtl)
+    sources = [rtl / name for name in (sources or PARTITION_SOURCES)]
     directory = BUILD_ROOT / f"{simulator}_{top}_taps{taps}{tag}"
     directory.mkdir(parents=True, exist_ok=True)
     files = [str(path) for path in sources] + [str(path) for path in kit_model_paths()] + [str(testbench)]
@@ -260,9 +262,11 @@ def simulate(runner, inputs, directory, name):
     if trace_path.exists():
         trace_path.unlink()
     status = run_command(runner + [f"+stimulus={stimulus_path}", f"+trace={trace_path}"], log_path)
-    if status != 0:
-        raise HarnessError(f"simulation {name} exited with {status}, see {log_path}")
     log_text = log_path.read_text()
+    if status != 0:
+        fatal_lines = [line.strip() for line in log_text.splitlines() if "fatal" in line.lower()]
+        reason = f": {fatal_lines[0]}" if fatal_lines else ""
+        raise HarnessError(f"simulation {name} exited with {status}, see {log_path}{reason}")
     if "tb_fsc_antenna:" not in log_text:
         raise HarnessError(f"simulation {name} did not finish, see {log_path}")
     for marker in ("Assertion", "ASSERT", "%Error", "ERROR"):

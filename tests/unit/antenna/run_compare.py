@@ -5,12 +5,16 @@
 # ============================================================================
 """Simulate every antenna case and compare the RTL trace with model/antenna.py.
 
+The cases are the files in tests/cases/antenna/ and the generated stimuli of
+port_cases.py; --case takes the names of either.
+
 Every output pin is compared in every cycle. A model value of 'x' (a snapshot
 word never written) accepts any RTL value. The exit status is 1 on any
 mismatch, a missing tool or file, or a simulation that fails or stops early.
 
   run_compare.py                         all cases, TAPS 4, Verilator
   run_compare.py --taps 2 4 6 --simulator icarus --case passthrough
+  run_compare.py --rtl DIR               the partition's sources from DIR
   run_compare.py --corrupt 500           flips out_data bit 0 of the expected
                                          trace in cycle 500 of every case; the
                                          run must then fail (check of the check)
@@ -20,6 +24,22 @@ import argparse
 import sys
 
 import harness
+import port_cases
+
+
+def case_file(path):
+    return lambda: harness.stimulus(harness.read_case(path))
+
+
+def selected_cases(names):
+    """(name, function returning the inputs) of the case files and port cases."""
+    if names:
+        return [(name, port_cases.CASES.get(name) or case_file(harness.CASES / f"{name}.case"))
+                for name in names]
+    paths = sorted(harness.CASES.glob("*.case"))
+    if not paths:
+        return []
+    return [(path.stem, case_file(path)) for path in paths] + list(port_cases.CASES.items())
 
 
 def compare(expected, actual, limit=8):
@@ -55,29 +75,27 @@ def main():
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--case", nargs="*", help="case names (default: all)")
     parser.add_argument("--corrupt", type=int, metavar="CYCLE")
+    parser.add_argument("--rtl", default=harness.RTL, metavar="DIR",
+                        help="RTL folder (default rtl/); set ANTENNA_BUILD to keep the default build")
     arguments = parser.parse_args()
 
-    paths = sorted(harness.CASES.glob("*.case"))
-    if arguments.case:
-        paths = [harness.CASES / f"{name}.case" for name in arguments.case]
-    if not paths:
+    cases = selected_cases(arguments.case)
+    if not cases:
         print("FAIL no cases found")
         return 1
 
     failures = 0
     for taps in arguments.taps:
         try:
-            runner = harness.build(arguments.simulator, taps)
+            runner = harness.build(arguments.simulator, taps, rtl=arguments.rtl)
         except harness.HarnessError as error:
             print(f"FAIL TAPS {taps}: {error}")
             failures += 1
             continue
-        for path in paths:
-            name = path.stem
+        for name, make_inputs in cases:
             label = f"{name:<22} TAPS {taps} {arguments.simulator}"
             try:
-                case = harness.read_case(path)
-                inputs = harness.stimulus(case)
+                inputs = make_inputs()
                 expected = harness.antenna.run(inputs, taps)
                 if arguments.corrupt is not None:
                     corrupt(expected, arguments.corrupt)

@@ -11,6 +11,12 @@ module tb_fsc_antenna;
 
   localparam real HALF_PERIOD = 4.35;
 
+  // A line's outputs are recorded one cycle after its pins, so snap_done
+  // (258 cycles after snap_start) and read data (4 cycles after snap_rd_en)
+  // land 257 and 3 lines after their requests
+  localparam int DONE_LINES = 257;
+  localparam int READ_LINES = 3;
+
   logic        core_clk;
   logic        core_rst_n;
   logic        in_valid;
@@ -35,6 +41,10 @@ module tb_fsc_antenna;
   int          cycle;
 
   logic [31:0] value [9];
+
+  // Pin history, bit 0 is the line driven now
+  logic [DONE_LINES:0] start_history = '0;
+  logic [READ_LINES:0] read_history = '0;
 
   fsc_antenna #(
     .TAPS (TAPS)
@@ -95,6 +105,27 @@ module tb_fsc_antenna;
       reg_wr_en    = value[6][0];
       reg_addr     = value[7][5:0];
       reg_wdata    = value[8];
+
+      start_history = {start_history[DONE_LINES-1:0], snap_start};
+      read_history  = {read_history[READ_LINES-1:0], snap_rd_en};
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Port rules
+  // ---------------------------------------------------------------------------
+
+  task automatic check_ports();
+    if (core_rst_n === 1'b0
+        && (out_valid !== 1'b0 || out_data !== '0 || snap_done !== 1'b0 || snap_rd_data !== '0)) begin
+      $fatal(1, "outputs in reset in cycle %0d: out_valid %b out_data %h snap_done %b snap_rd_data %h",
+             cycle, out_valid, out_data, snap_done, snap_rd_data);
+    end
+    if (snap_done !== 1'b0 && !start_history[DONE_LINES]) begin
+      $fatal(1, "snap_done %b in cycle %0d without a snap_start 258 cycles before", snap_done, cycle);
+    end
+    if (snap_rd_data !== '0 && !read_history[READ_LINES]) begin
+      $fatal(1, "snap_rd_data %h in cycle %0d without a read 4 cycles before", snap_rd_data, cycle);
     end
   endtask
 
@@ -125,6 +156,7 @@ module tb_fsc_antenna;
       if (scan_out !== 4'b0) begin
         $fatal(1, "scan_out is not tied low in cycle %0d", cycle);
       end
+      check_ports();
       cycle++;
       drive_next(ended);
     end

@@ -99,7 +99,11 @@ Weaknesses known and not closed:
   reach inside the design); the third (the estimator's write data while no
   write is valid) is equivalent. The partition's four (two on the
   snapshot's reset and read request, one on the register write enable,
-  one on a constant bit of the snapshot read) have no better test yet.
+  one on a constant bit of the snapshot read) are caught by the partition's
+  unit bench: its port rules and two cases added for them
+  (`reset_at_snap_done`, `idle_register_bus`) fail on each mutated copy
+  and pass on the design. Sign-off's own count still lists them, since it
+  runs the top bench.
 
 ## RTL freeze
 
