@@ -10,7 +10,7 @@ THREADS ?= 8
 FLOW     = $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF  = signoff run -j $(THREADS)
 
-.PHONY: ci units bench-antenna bench-top flow-ci early floorplan-check signoff
+.PHONY: ci units bench-antenna bench-top flow-ci early floorplan-check signoff release
 
 # ============================================================================
 # Continuous integration
@@ -65,6 +65,23 @@ signoff:
 	$(WALL) signoff-fsc_antenna $(SIGNOFF) signoff/fsc_antenna.toml || status=1; \
 	$(WALL) signoff-fsc_top $(SIGNOFF) signoff/fsc_top.toml || status=1; \
 	$(WALL) own-checks $(MAKE) --no-print-directory own-checks || status=1; \
+	cat build/wall_times.txt; \
+	exit $$status
+
+# ============================================================================
+# Release (outside CI)
+# ============================================================================
+# make signoff, the release bars of both levels on its build, then the
+# hand-off views. An open item fails the release bars, and the views are
+# still built from the same databases; the target fails at the end.
+release:
+	status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	$(WALL) release-fsc_antenna $(SIGNOFF) signoff/fsc_antenna.toml --release \
+	    --out build/signoff/release-fsc_antenna || status=1; \
+	$(WALL) release-fsc_top $(SIGNOFF) signoff/fsc_top.toml --release \
+	    --out build/signoff/release-fsc_top || status=1; \
+	$(WALL) handoff $(MAKE) --no-print-directory handoff || status=1; \
 	cat build/wall_times.txt; \
 	exit $$status
 

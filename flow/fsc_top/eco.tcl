@@ -43,7 +43,9 @@ foreach inst [$block getInsts] {
 # buffers, and sign-off read 179 ps of clock slew there at the typical
 # corner (limit 150). Every flop or clock gate more than
 # CLOCK_SINK_REACH um from its clock driver gets a buffer of its own,
-# shared by the far sinks of the same net, at their centre.
+# shared by the far sinks of the same net, at their centre. Antenna diodes
+# are no sinks: on run 19 one such buffer drove only a diode, and its
+# gated tree's root stood at a fanout of 9 in sign-off.
 proc isolate_far_clock_sinks {reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -59,7 +61,8 @@ proc isolate_far_clock_sinks {reach} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || [regexp {_(buf|inv)_} [$master getName]]} continue
+            if {[$master isBlock] || [is_diode [$iterm getInst]]
+                || [regexp {_(buf|inv)_} [$master getName]]} continue
             lassign [$iterm getAvgXY] found x y
             if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
                 lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -77,6 +80,58 @@ proc isolate_far_clock_sinks {reach} {
         incr inserted
     }
     utl::info FLW 172 "$inserted clock buffers for sinks over $reach um from their driver"
+}
+
+# The routing stage puts a diode beside every gate that a partition output
+# drives, since the partition's abstract has no antenna values. A gate that
+# the edits put there, such as a hold buffer, gets its own diode unless one
+# already stands within reach um. On run 19 two hold buffers on snapshot
+# read data broke the Metal2 ratio in sign-off (211 and 217, at most 200),
+# with the nearest diode 19 um away.
+proc diode_partition_loads {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fsc_antenna"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set diodes {}
+            set gates {}
+            foreach load [$net getITerms] {
+                if {$load eq $iterm || ![$load isInputSignal]} continue
+                if {[[[$load getInst] getMaster] isBlock]} continue
+                lassign [$load getAvgXY] found x y
+                if {[is_diode [$load getInst]]} {
+                    lappend diodes [list $x $y]
+                } else {
+                    lappend gates [list $x $y]
+                }
+            }
+            foreach gate $gates {
+                lassign $gate x y
+                set covered 0
+                foreach diode $diodes {
+                    lassign $diode diode_x diode_y
+                    if {abs($x - $diode_x) + abs($y - $diode_y) <= $reach * $dbu} {
+                        set covered 1
+                        break
+                    }
+                }
+                if {$covered} continue
+                set diode [odb::dbInst_create $block $diode_master eco_boundary_diode_$added]
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                [$diode findITerm $::env(DIODE_PIN)] connect $net
+                lappend diodes [list $x $y]
+                incr added
+            }
+        }
+    }
+    utl::info FLW 189 "$added partition boundary diodes beside gates that the edits added"
 }
 
 # SRAM inputs bind hardest on slew (0.595 ns at the slow corner). In run 10
@@ -505,8 +560,9 @@ repair_stage 0.0 0.05
 # 1.4 ns on 117 and 70 fF.
 repair_timing -setup -setup_margin 0.8 -sequence "sizeup,swap"
 
-# SRAM inputs' distant weak drivers, the last edit before legalization
+# SRAM inputs' distant weak drivers, then diodes for new partition loads
 strengthen_sram_drivers 200
+diode_partition_loads 10
 
 # The SDC's fanout limit and the flow's own limits again (config.mk)
 set_max_fanout 8 [current_design]
