@@ -82,6 +82,58 @@ proc isolate_far_clock_sinks {reach} {
     utl::info FLW 172 "$inserted clock buffers for sinks over $reach um from their driver"
 }
 
+# After the antenna rounds the router counted no violation on run 20, but
+# check_drc found four TopMetal1 spacing markers between three nets that
+# the rounds had routed again, and so did sign-off. Nets in a marker lose
+# their wires and are routed again until the check is clean.
+proc marker_count {category} {
+    set markers [[ord::get_db_block] findMarkerCategory $category]
+    if {$markers eq "NULL"} {
+        return 0
+    }
+    return [$markers getMarkerCount]
+}
+
+proc reroute_marked_nets {rounds} {
+    set block [ord::get_db_block]
+    set reports $::env(BUILD_DIR)/reports
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set file $reports/6_3_eco_check_drc_$round.rpt
+        drt::check_drc -output_file $file -marker_name eco_check_$round
+        set markers [marker_count eco_check_$round]
+        set names {}
+        set channel [open $file]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^\s*srcs:} $line]} {
+                foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                    lappend names $name
+                }
+            }
+        }
+        close $channel
+        set names [lsort -unique $names]
+        utl::info FLW 190 "routing check $round: $markers markers on [llength $names] nets"
+        if {$markers == 0} {
+            return
+        }
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                utl::error FLW 191 "net $name of a routing marker is not in the design"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc $reports/6_3_eco_drc_check_$round.rpt -verbose 1
+    }
+    drt::check_drc -output_file $reports/6_3_eco_check_drc_last.rpt -marker_name eco_check_last
+    set markers [marker_count eco_check_last]
+    if {$markers > 0} {
+        utl::error FLW 192 "$markers routing markers remain after $rounds rounds"
+    }
+}
+
 # The routing stage puts a diode beside every gate that a partition output
 # drives, since the partition's abstract has no antenna values. A gate that
 # the edits put there, such as a hold buffer, gets its own diode unless one
@@ -635,6 +687,8 @@ detailed_route \
     -drc_report_iter_step 5 \
     -verbose 1
 repair_route_antennas 6_3_eco
+reroute_marked_nets 3
+check_antennas -report_file $reports/6_3_eco_antennas_rerouted.txt
 check_supplies
 write_db $build_dir/6_3_eco.odb
 
