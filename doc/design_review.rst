@@ -258,7 +258,10 @@ sign-off's and the flat timing's figures.
 The findings below were raised on the design as it stood after run 11, when
 both levels had given SIGNOFF PASS but ``make signoff`` still exited 1. Each
 names its fix and the run that covers it. Run 17 is ``make signoff`` on run
-16's clean build with a new ECO (run record ``15_closure_signoff``).
+16's clean build with a new ECO (run record ``15_closure_signoff``). Run 21
+is ``make release`` from a clean clone with an empty build, and findings
+C-8 to C-10 were raised by run 19, its forerunner on the same sources (run
+record ``18_release``).
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +279,7 @@ names its fix and the run that covers it. Run 17 is ``make signoff`` on run
      - major
      - ``make signoff`` runs both scripts on both levels, each in a target
        of its own.
-     - run 17, own checks (met)
+     - run 21, own checks (met)
    * - C-2
      - The top closed placement at +0.12 ns and the clock tree at +0.02 ns
        against margins of 0.87 and 0.44 ns, and its last global route read
@@ -288,11 +291,11 @@ names its fix and the run that covers it. Run 17 is ``make signoff`` on run
        sums are formed ahead of the bank select, and the multiplier sums its
        rows and halves in carry-save rows ahead of one adder.
        ``sym_tready`` only enables the output register. The ECO sizes setup
-       to 0.8 ns to spare before its route. Run 17: placement +0.86 ns,
-       tree +0.70 ns, global route -0.29 ns, sign-off +0.079 ns, so
-       placement misses by 0.01 ns, the tree's loss (0.62 ns) exceeds its
-       margin and the global route misses.
-     - run 17, margin script (not met, three attempts)
+       to 0.8 ns to spare before its route. Run 21: placement +0.79 ns,
+       tree +0.66 ns, global route +0.26 ns, sign-off +0.332 ns, so the
+       tree and the global route meet their margins and losses, and
+       placement misses by 0.08 ns on the multiplier's Booth rows.
+     - run 21, margin script (placement not met, three attempts)
    * - C-3
      - The global-route estimate carried 31% more wire capacitance than the
        extraction at the partition (run 12), and the top's estimate read
@@ -303,7 +306,8 @@ names its fix and the run that covers it. Run 17 is ``make signoff`` on run
        level's layer values are per um of the length that the estimate
        books, and the check compares the flow's value times that length
        with the extraction, and the total wire capacitance too.
-     - run 17, correlation script (partition met; top TOP_C3)
+     - run 21, correlation script (partition met; top met on every layer
+       but Metal5 capacitance, -5.06% against 5%, open)
    * - C-4
      - In run 12 a drive-1 buffer on the binding path carried 0.254 pF after
        the last global route, over the flow's 0.2 pF limit, and its launch
@@ -312,9 +316,10 @@ names its fix and the run that covers it. Run 17 is ``make signoff`` on run
      - A repair of slew and load after the stage's last route stopped the
        stage (EST-0104) and was taken out. In run 16 a drive-1 buffer on
        0.306 pF and 103 pins over the flow's limits remained after that
-       route. The ECO repairs them on extracted parasitics, and sign-off's
-       electrical checks pass.
-     - run 17, global-route stage report (open)
+       route, and in run 21 pins on the Booth rows stood at up to 2.2 ns of
+       slew after it. The ECO repairs them on extracted parasitics, and
+       sign-off's electrical checks pass.
+     - run 21, global-route stage report (open)
    * - C-5
      - The README said that both levels were signed off while
        ``make signoff`` exited 1.
@@ -335,4 +340,30 @@ names its fix and the run that covers it. Run 17 is ``make signoff`` on run
      - minor
      - ``make signoff`` writes the wall time of each step to
        ``build/wall_times.txt``, and the run records give them.
-     - runs 16 and 17 (met)
+     - runs 16, 17 and 21 (met)
+   * - C-8
+     - In run 19 two hold buffers on partition outputs
+       (``snap_rd_data[34]`` and ``[35]``) broke the Metal2 antenna ratio
+       in sign-off (211 and 217, at most 200). The global-route stage's
+       repair had put them there after the stage's boundary diodes, which
+       stood beside the nets' first loads, 100 um away.
+     - major
+     - After its edits the ECO puts a diode beside every gate on a
+       partition output net that has none within 10 um (91 in run 21).
+     - run 21, sign-off ``antenna`` (met)
+   * - C-9
+     - In run 19 the ECO's far-sink step took an antenna diode on a gated
+       clock tree's root net for a clock sink and gave it a buffer, a
+       ninth load on that root (at most 8 in sign-off).
+     - major
+     - The step skips diodes.
+     - run 21, sign-off ``electrical`` (met)
+   * - C-10
+     - In run 20 the ECO's router counted no violation after its antenna
+       rounds, but ``check_drc`` and sign-off found four TopMetal1 spacing
+       markers between three of the nets that it had routed again.
+     - major
+     - The ECO runs ``check_drc`` after its antenna rounds, routes every
+       net of a marker again and stops with an error if markers remain
+       after three rounds.
+     - run 21, sign-off ``routing`` (met)

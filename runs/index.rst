@@ -41,6 +41,12 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 16     fsc_top      sign-off     -0.177       -0.77     not kept   0           not run    38,821      `15_closure_signoff.rst`_
 17     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `15_closure_signoff.rst`_
 17     fsc_top      sign-off     +0.079       0.00      +0.052     0           0          38,821      `15_closure_signoff.rst`_
+18     fsc_top      clock tree   +0.66        0.00      +0.05      not run     not run    not kept    `18_release.rst`_
+19     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `18_release.rst`_
+19     fsc_top      sign-off     +0.302       0.00      +0.042     0           0          39,046      `18_release.rst`_
+20     fsc_top      sign-off     +0.332       0.00      +0.032     0           0          39,134      `18_release.rst`_
+21     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `18_release.rst`_
+21     fsc_top      sign-off     +0.332       0.00      +0.032     0           0          39,134      `18_release.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -56,7 +62,13 @@ checks had run. Runs 13 and 14 are trials to the global route, and their rows gi
 last trial of each level (13c and 14b in their record). Run 15 stopped in
 the top's global route. Run 16's top figures are sign-off's setup check;
 the run was stopped in the top's DRC. Run 17 reused run 16's stages up to
-the top's detailed route and ran a new ECO (commit 722d278). Hold at the partition is before the clock tree, where every
+the top's detailed route and ran a new ECO (commit 722d278). Run 18 was
+ended with its session in the top's global route, and its row gives the
+tree's figures. Run 19 reused run 18's stages up to the tree, and its top
+failed sign-off on two antenna nets and one fanout (findings C-8 and C-9).
+Run 20 is the ECO of commit 6ae4a08 on run 19's routed top. Run 21 is
+``make release`` from an empty build (release 1.0), and it reproduced run
+20's figures at both levels. Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
 database.
@@ -72,6 +84,7 @@ database.
 .. _12_partition_rc.rst: 12_partition_rc.rst
 .. _13_closure_trials.rst: 13_closure_trials.rst
 .. _15_closure_signoff.rst: 15_closure_signoff.rst
+.. _18_release.rst: 18_release.rst
 
 The RC correlation and stage-margin figures of the signed-off partition are
 in `08_correlation.rst`_.
@@ -85,6 +98,6 @@ The placed partition (SRAMs along the north edge, pins on the west, east and
 south edges) is ``fsc_antenna_place.png``, and the placed top (four partitions
 along the west side, SRAM pairs against the east edge) is
 ``fsc_top_place.png``; the routed partition of run 5 is
-``fsc_antenna_final.png``, and the routed top of run 11 is
-``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 11
+``fsc_antenna_final.png``, and the routed top of run 21 is
+``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 21
 by ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

@@ -135,11 +135,12 @@ proc reroute_marked_nets {rounds} {
 }
 
 # The routing stage puts a diode beside every gate that a partition output
-# drives, since the partition's abstract has no antenna values. A gate that
-# the edits put there, such as a hold buffer, gets its own diode unless one
-# already stands within reach um. On run 19 two hold buffers on snapshot
-# read data broke the Metal2 ratio in sign-off (211 and 217, at most 200),
-# with the nearest diode 19 um away.
+# drives, since the partition's abstract has no antenna values, but it does
+# so before its own repair. A gate that repair or the edits put there later,
+# such as a hold buffer, gets its own diode unless one already stands within
+# reach um. On run 19 two hold buffers from the routing stage's repair, on
+# snapshot read data, broke the Metal2 ratio in sign-off (211 and 217, at
+# most 200), with the nearest diode 19 um away.
 proc diode_partition_loads {reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
