@@ -43,8 +43,8 @@ and 14 (Technology Set-up Notes, section 4).
 1.2 Partition
 -------------
 
-The partition's figures below come from its layout of run 16, which run 17
-signed off unchanged. Lengths are in um, and errors are the flow's figure
+The partition's figures below come from its layout of run 21, the release
+run, which is the same layout as that of runs 16 to 19. Lengths are in um, and errors are the flow's figure
 against the extracted one.
 
 =========  ============  ============  ==========  ==========  =========  =========
@@ -66,25 +66,34 @@ estimates is 1.671 ns, equal to the extracted 1.671 ns.
 1.3 Top
 -------
 
-The top's figures below come from its layout of run 17, checked against
+The top's figures below come from its layout of run 21, checked against
 the extraction of that run's sign-off.
 
 =========  ============  ============  ==========  ==========  =========  =========
 Layer      Estimated     Routed        Flow C      Extracted   C error    R error
            length        length        (fF/um)     C (pF)
 =========  ============  ============  ==========  ==========  =========  =========
-Metal2     1,135,274     707,686       0.1112      125.2       +0.77%     +0.28%
-Metal3     859,395       858,241       0.1946      166.8       +0.30%     +0.13%
-Metal4     267,093       302,758       0.2022      53.3        +1.31%     +0.93%
-Metal5     225,488       227,439       0.1835      41.3        +0.05%     -0.24%
-TopMetal1  76,406        73,445        0.1580      11.8        +2.15%     +1.13%
+Metal2     1,155,440     720,346       0.1112      128.3       +0.11%     +0.30%
+Metal3     844,725       846,830       0.1946      164.6       -0.09%     -0.30%
+Metal4     262,218       299,965       0.2022      53.0        +0.01%     -0.28%
+Metal5     259,311       260,333       0.1835      50.1        -5.06%     +0.22%
+TopMetal1  79,870        76,580        0.1580      12.7        -0.29%     +1.19%
 =========  ============  ============  ==========  ==========  =========  =========
 
-The placement value (0.1843 fF/um, 0.4331 ohm/um) lies within 0.33% of the
-extraction over 2,169,569 um of routed wire, and the layer sums lie within
+Metal5's capacitance misses the 5% limit by 0.06%, so the top's correlation
+check fails. The value was fitted on run 11 and met run 17's layout within
+0.05%. Since the engine's changes and main's text of it, the top carries
+260,000 um of Metal5 against 227,000 um in run 17, more densely packed, and
+the fitted value rose from 0.1834 fF/um (run 17) to 0.1912 (run 19) and
+0.1932 (run 21). A value of 0.1893 fF/um, the mean of the three, would hold
+each within 3.2%. It is not in release 1.0, because it changes every stage
+of the top and so the layout that the record holds.
+
+The placement value (0.1843 fF/um, 0.4331 ohm/um) lies within 0.60% of the
+extraction over 2,204,054 um of routed wire, and the layer sums lie within
 0.01% of the merged extraction. The estimate's wire capacitance over all
-nets is 435.7 pF against 428.1 pF extracted (+1.78%). The WNS on
-global-route estimates is +0.010 ns against +0.079 ns extracted, 0.070 ns
+nets is 440.3 pF against 438.2 pF extracted (+0.47%). The WNS on
+global-route estimates is +0.445 ns against +0.332 ns extracted, 0.113 ns
 apart. The estimate is taken on the final routed netlist, after the ECO,
 from the guides that the ECO's route followed.
 
@@ -108,8 +117,7 @@ that stage to sign-off (stage WNS less sign-off WNS) must stay inside the
 same margin. The margins are derived in the Specification, section 3.1, and
 the margin script (``scripts/stage_margins.tcl``) reads each stage's
 summary and the sign-off report of the same layout. The table below gives
-run 17's figures in ns. The stages of both levels are those of run 16,
-which run 17 reused, and the top's sign-off figure is that of run 17's ECO.
+run 21's figures in ns.
 
 ===========  ============  =========  =========  ========  ======  ==========
 Level        Stage         Stage WNS  Sign-off   Loss      Margin  Result
@@ -117,16 +125,23 @@ Level        Stage         Stage WNS  Sign-off   Loss      Margin  Result
 fsc_antenna  placement     +1.07      +1.671     -0.601    0.87    met
 fsc_antenna  clock tree    +1.66      +1.671     -0.011    0.44    met
 fsc_antenna  global route  +1.67      +1.671     -0.001    0.26    met
-fsc_top      placement     +0.86      +0.079     +0.781    0.87    WNS short
-fsc_top      clock tree    +0.70      +0.079     +0.621    0.44    loss over
-fsc_top      global route  -0.29      +0.079     -0.369    0.26    WNS short
+fsc_top      placement     +0.79      +0.332     +0.458    0.87    WNS short
+fsc_top      clock tree    +0.66      +0.332     +0.328    0.44    met
+fsc_top      global route  +0.26      +0.332     -0.072    0.26    met
 ===========  ============  =========  =========  ========  ======  ==========
 
-At the top, placement and the clock tree repair setup to their margins and
-the placement stage ends 0.01 ns short on the engine's scaling register.
-The global route's last estimate still holds a drive-1 placement buffer on
-0.306 pF of wire, and 103 pins over the flow's slew and load limits, which
-the ECO repairs on the extraction. The ECO sized every path under 0.8 ns
-on its extraction, and its route of the whole design then took 0.69 ns
-back (+0.77 ns after sizing, +0.079 ns at sign-off), which is the clock
-tree's loss. The misses stand in the pending list with these figures.
+At the top, placement repairs setup with sizing and pin swaps only, and it
+stops at +0.79 ns on the complex multiplier's Booth rows
+(``k1_high[25]``)::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Repair with buffering at placement strung chains of buffers along the
+paths in earlier runs, and the legalized result was worse. The clock tree
+and the global route meet their margins. The global route's last estimate
+still leaves pins over the flow's slew and load limits (up to 2.2 ns of
+slew on the Booth rows), which the ECO repairs on the extraction. The ECO
+sizes every path under 0.8 ns on its extraction, and its route of the whole
+design took back 0.21 ns in run 21 (+0.544 ns after sizing by the ECO's
+own report, +0.332 ns at sign-off), against 0.69 ns in run 17. The placement
+miss stands in the pending list with its figure.

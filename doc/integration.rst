@@ -25,9 +25,9 @@ chip only through the top's views.
 
 Pin positions, port budgets and scan chains come from run 11, whose
 floorplan and pin placement later runs kept. Timing, clock, power and IR
-figures come from run 17, the last ``make signoff`` (Run record, section 1),
-whose partition passed sign-off and whose top passed every sign-off check
-but its record. Results and the state of sign-off are kept in the Run
+figures come from run 21, ``make release`` from a clean clone of commit
+7324049 with an empty build (Run record, section 1), in which both levels
+passed sign-off and its release bars. Results and the state of sign-off are kept in the Run
 record and in the README, and a figure that rests on an abstract or
 typical-only view is marked as an estimate.
 
@@ -90,32 +90,32 @@ delay as its internal latency and balance its other ``core_clk`` sinks to
 it. The SRAM clock pins are fed about 0.7 ns ahead of the flops on purpose,
 to meet the macros' hold times, and must not be rebalanced.
 
-The flat timing check of run 17, over both levels on sign-off's netlists and
+The flat timing check of run 21, over both levels on sign-off's netlists and
 extracted parasitics, measured the figures below at the ``core_clk`` pin.
 
 =====================================  ============  ============  ======
 Figure                                 Slow corner   Fast corner   Limit
 =====================================  ============  ============  ======
-insertion delay to any flop or SRAM    2.904 ns      1.362 ns      5.1 ns
-skew over the flops of both levels     0.468 ns      0.296 ns      0.7 ns
+insertion delay to any flop or SRAM    2.982 ns      1.418 ns      5.1 ns
+skew over the flops of both levels     0.494 ns      0.310 ns      0.7 ns
 =====================================  ============  ============  ======
 
 A chip-level timing run with the top's Liberty view sees the clock tree as
 the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
 pin. The values below were read from the views that ``make handoff`` wrote
-from run 17's databases (section 9). Each cell gives the rise
+from run 21's databases (section 9). Each cell gives the rise
 and then the fall value.
 
 ============  ========================  ========================  ========================
 Clock pin     Slow, min / max (ns)      Typical, min / max (ns)   Fast, min / max (ns)
 ============  ========================  ========================  ========================
-``core_clk``  1.502, 1.570 /            0.962, 1.023 /            0.672, 0.704 /
-              2.709, 2.798              1.785, 1.869              1.278, 1.322
-``host_clk``  0.805, 0.789 /            0.526, 0.518 /            0.367, 0.359 /
-              1.050, 1.024              0.685, 0.669              0.473, 0.463
+``core_clk``  1.507, 1.574 /            0.965, 1.025 /            0.672, 0.704 /
+              2.783, 2.784              1.859, 1.857              1.331, 1.316
+``host_clk``  0.795, 0.781 /            0.519, 0.511 /            0.361, 0.353 /
+              0.988, 0.970              0.647, 0.638              0.453, 0.445
 ============  ========================  ========================  ========================
 
-The view's largest ``core_clk`` latency at the slow corner is 0.11 ns below
+The view's largest ``core_clk`` latency at the slow corner is 0.20 ns below
 the flat check's insertion delay. Until the difference is explained, the
 flat figure is the one to balance the chip's tree to (section 11).
 
@@ -265,10 +265,10 @@ on Metal4 are joined by Metal5 straps. The block's static IR drop from its
 TopMetal2 feed points to any cell is held to 36 mV, of which 24 mV fall in
 the top's grid and 12 mV inside the partitions (Specification, section 10).
 Drop in the chip's own grid up to those feed points comes on top. Sign-off
-of run 17 measured a worst drop of 2.89 mV in the top (0.24% of 1.2 V) and
+of run 21 measured a worst drop of 3.38 mV in the top (0.28% of 1.2 V) and
 0.60 mV in the partition (0.050%).
 
-The power figures below are sign-off's of run 17, for mode ``func`` at the
+The power figures below are sign-off's of run 21, for mode ``func`` at the
 typical corner (1.20 V, 25 C) with extracted parasitics. Switching activity
 comes from the bench's workload test in a zero-delay simulation, so glitch
 power is left out and every figure is an estimate. Sign-off reports no power
@@ -278,11 +278,11 @@ for mode ``shift``.
 Level                                  Internal    Switching   Leakage     Total
 =====================================  ==========  ==========  ==========  ==========
 ``fsc_antenna``, each placement        21.63 mW    5.31 mW     0.003 mW    26.94 mW
-``fsc_top`` own logic and SRAMs        40.01 mW    13.17 mW    0.010 mW    53.19 mW
-``fsc_top`` with its four partitions   126.55 mW   34.41 mW    0.024 mW    160.97 mW
+``fsc_top`` own logic and SRAMs        39.67 mW    13.24 mW    0.010 mW    52.91 mW
+``fsc_top`` with its four partitions   126.20 mW   34.46 mW    0.024 mW    160.69 mW
 =====================================  ==========  ==========  ==========  ==========
 
-Of the top's own 53.19 mW, 9.75 mW are in its seven SRAMs and 18.77 mW in
+Of the top's own 52.91 mW, 9.74 mW are in its seven SRAMs and 18.17 mW in
 its clock network.
 
 9 Hand-off Views
@@ -365,8 +365,7 @@ where it is handled and what measures it.
 11 Items Not Signed Off
 =======================
 
-The items below were open at the time of writing. The list will be
-refreshed from the release run.
+The items below are open in release 1.0 (run 21).
 
 .. list-table::
    :header-rows: 1
@@ -375,29 +374,19 @@ refreshed from the release run.
    * - Item
      - State
      - Recorded in
-   * - Stage margins of the top
-     - The top closes placement at +0.86 ns against its 0.87 ns margin, its
-       clock tree loses 0.621 ns to sign-off against 0.44 ns, and its last
-       global route reads -0.29 ns against 0.26 ns (run 17). Sign-off setup
-       is met at +0.079 ns.
-     - sign-off's pending list, README Status
-   * - Top record and release
-     - The top's figures of run 17 were written to the record by a second
-       sign-off of the same layout. No release run has been made.
-     - Run 15 to 17 record, README Status
-   * - Sources after run 17
-     - ``rtl/fft_engine.sv`` was rewritten after run 17 so that Icarus can
-       elaborate it, with the same logic. Its synthesis differs from run 17's
-       (37,753 against 37,660 cells), so the top on main has not been through
-       the flow.
-     - Run 15 to 17 record, section 3
+   * - Stage margin of the top's placement
+     - The top closes placement at +0.79 ns against its 0.87 ns margin, on
+       the complex multiplier's Booth rows. Its clock tree (+0.66 ns) and
+       global route (+0.26 ns) meet their margins, and sign-off setup is
+       met at +0.332 ns. The design is therefore not signed off.
+     - sign-off's pending list, README Release 1.0
    * - Clock latency of the top's Liberty view
      - The view's largest ``core_clk`` latency lies below the flat
        check's insertion delay (section 3), for reasons not yet traced.
      - this chapter
    * - Hand-off views
-     - ``make handoff`` on run 17's build, from a clean tree at commit
-       7a6c1bf, wrote 16 files for each level with their manifest, and
-       every read-back passed (83 items). The views are of a layout that
-       is not signed off (this section).
+     - ``make handoff`` in run 21 wrote 32 files with their
+       manifest, and every read-back passed (83 items). The
+       views are of a layout that meets every sign-off check but is not
+       signed off (this section).
      - this chapter, section 9

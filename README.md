@@ -13,67 +13,79 @@ host link.
 
 ![Routed top level](runs/fsc_top_final.png)
 
-The picture is the routed top of run 17 (`runs/index.rst`): the four
+The picture is the routed top of run 21 (`runs/index.rst`): the four
 partitions along the west side, the top's logic column, and the SRAM pairs
 against the east edge with their channels.
 
-## Status
+## Release 1.0
 
-The design is not signed off: the top misses three of its stage margins.
-Everything else that sign-off and the project's own checks judge passes on
-one layout. The figures below come from run 17, `make signoff` with 12
-threads, started at commit 722d278 and signing off at 7a6c1bf, which only
-adds the partition's record (`runs/15_closure_signoff.rst`). Run 17 ran in the
-clean clone of run 16 (commit 6694c5e, empty build folder) and reused run
-16's stages up to the top's detailed route by their content hashes. It ran
-the top's ECO of commit 722d278, finish and GDS anew, then `signoff` on both
-levels and every own check of both levels. The sources on main differ from
-commit 7a6c1bf in documents, run records, `runs/signoff.csv`,
-`signoff/pending` and the text of `rtl/fft_engine.sv` (below).
+Release 1.0 is commit 7324049. Its figures come from run 21,
+`make release` with 12 threads in a clean clone of main with an empty
+build folder (`runs/18_release.rst`). The run started at commit 6ae4a08.
+Commit 7324049, which only adds the top's record, was pulled into the clone
+before the first sign-off began, so both sign-offs, the release bars and
+the views are of commit 7324049. `make release` runs `make signoff`, then
+`signoff run --release` on both levels on its build, then `make handoff`.
+Main after commit 7324049 differs from the release in documents, run
+records, the pending list and one comment of `flow/fsc_top/eco.tcl`. That
+comment changes the ECO's content hash, so a build of main runs the ECO
+stage again.
+
+The design is not signed off. Both levels give SIGNOFF PASS, but two of
+the project's own checks fail at the top: placement closes at +0.79 ns
+against its 0.87 ns stage margin, after three attempts, and the flow's
+Metal5 capacitance reads 5.06% under the extraction, against a limit of 5%.
+Every other target that sign-off and the own checks judge is met on one
+layout.
 
 - `fsc_antenna`: SIGNOFF PASS inside `make signoff` (29 checks, `record`
-  included). Its record was written by a separate sign-off of the same
-  partition (run 16), and run 17 reproduced it.
-- `fsc_top`: 29 checks passed inside `make signoff`, and only `record`
-  failed, because `runs/signoff.csv` held run 11's figures. A second
-  whole sign-off of run 17's layout with `--record` wrote the top's figures
-  and gave SIGNOFF PASS (29 checks passed, `record` not applicable).
-  Setup and hold are met in both modes at every corner, and DRC, LVS, routing, antennas, parasitics, the grid and IR drop, clocks,
-  equivalence, the bench, gate-level simulation, coverage and mutants pass.
-- Own checks: flat setup, hold, skew and insertion delay across both levels,
-  the scan flush of every chain and the partition's utilization pass. The
-  wire correlation passes on both levels, and the partition meets every
-  stage margin. The top's stage margins fail three of six checks (below).
-  The four-state reset simulation could not run in run 17: Icarus cannot
-  elaborate two lines of run 17's `fft_engine.sv` (a loop index and a
-  part-select of a variable index). Commit f8bf621 rewrote them as a
-  generate loop and a named select; the same check then passes (0 unknown
-  outputs), but the top's synthesis of that text differs (37,753 against
-  37,660 cells), so main's top has not been through the flow.
+  included) and under `--release`.
+- `fsc_top`: SIGNOFF PASS inside `make signoff` (29 checks, `record`
+  included, reproducing the record of run 20) and under `--release`.
+  Setup and hold are met in both modes at every corner, and DRC, LVS,
+  routing, antennas, parasitics, the grid and IR drop, clocks,
+  equivalence, the bench, gate-level simulation, coverage and mutants
+  pass.
+- Own checks of both levels: flat setup, hold, skew and insertion delay,
+  the scan flush of every chain, the four-state reset simulation, the
+  partition's utilization, the partition's wire correlation and stage
+  margins pass. At the top, one of six margin checks (placement) and one
+  of 14 correlation checks (Metal5 capacitance) fail, so `make signoff`
+  and `make release` exit 1.
+- Hand-off: `make handoff` built 32 files with their manifest,
+  and the read-back passed all 83 items (Integration Notes,
+  section 9).
 - Open, in `signoff/pending`: `stage_margins`, the top's placement at
-  +0.86 ns (margin 0.87 ns), its clock tree's loss of 0.621 ns (margin
-  0.44 ns) and its last global route at -0.29 ns (margin 0.26 ns), after
-  three attempts. `rc_correlation` and `top_size` are closed.
+  +0.79 ns (margin 0.87 ns), and `rc_correlation`, the top's Metal5
+  capacitance at -5.06% (limit 5%), whose value was fitted on run 11 and
+  is left unchanged in this release because a new value changes every
+  stage of the top (Closure Report, section 1.3).
 
-| Target | Specification | Measured (run 17, commit 7a6c1bf) | Source |
+| Target | Specification | Measured (run 21, commit 7324049) | Source |
 |---|---|---|---|
-| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.671 ns; top +0.079 ns (func), +6.69 ns (shift); flat +0.079 ns | sign-off, own flat timing |
-| Hold (slow and fast) | >= 0 | partition +0.073 ns; top +0.052 ns (fast); flat +0.052 ns (fast), +0.061 ns (slow) | sign-off, own flat timing |
-| Skew over flops, both levels | 0.7 ns | 0.468 ns slow, 0.296 ns fast (flat) | own flat timing |
-| Insertion delay to flops and SRAMs | 5.1 ns | 2.90 ns slow at most (flat) | own flat timing |
-| Static IR drop | 2% top, 1% partition | top 0.24%, partition 0.050% | sign-off |
+| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.671 ns; top +0.332 ns (func), +6.69 ns (shift); flat +0.332 ns | sign-off, own flat timing |
+| Hold (slow and fast) | >= 0 | partition +0.073 ns; top +0.032 ns (fast); flat +0.032 ns (fast), +0.118 ns (slow) | sign-off, own flat timing |
+| Skew over flops, both levels | 0.7 ns | 0.494 ns slow, 0.310 ns fast (flat) | own flat timing |
+| Insertion delay to flops and SRAMs | 5.1 ns | 2.98 ns slow at most (flat) | own flat timing |
+| Static IR drop | 2% top, 1% partition | top 0.28%, partition 0.050% | sign-off |
 | Throughput | 100% | 100% | bench `test=workload` |
 | Pin-to-sum latency | at most 14 + D cycles | 12 cycles at D = 0 | bench `test=workload` |
 | Estimation iteration | at most 10,240 cycles | 8,004 cycles | bench `test=workload` |
-| Placed cells | about 77,000 (15,000 a partition, top corrected to about 39,400) | 103,017: 16,049 a partition, 38,821 in the top; top synthesis 37,660 | sign-off |
+| Placed cells | about 77,000 (15,000 a partition, top corrected to about 39,400) | 103,330: 16,049 a partition, 39,134 in the top; top synthesis 37,753 | sign-off |
 | Partition utilization | 52% | 51.4% | own utilization check, sign-off |
 | Die outline (goal) | top 5,916,800 um2, partition 827,820 um2 | 3,440 x 1,720 um and 2,190 x 378 um | sign-off `goals` |
-| Per-layer wire R and C | within 5% of OpenRCX | partition within 1.1% and top within 2.2% on every layer; estimated wire capacitance -0.57% and +1.78% | own correlation check |
-| Post-route WNS from estimates | within 0.15 ns of extracted | partition 0.000 ns; top 0.070 ns | own correlation check |
-| Stage margins (setup at slow) | placement 0.87, tree 0.44, global route 0.26 ns | partition +1.07, +1.66, +1.67 ns, losses under margin; top +0.86, +0.70, -0.29 ns, tree loss 0.62 ns (open) | own margin check |
+| Per-layer wire R and C | within 5% of OpenRCX | partition within 1.1% on every layer; top within 1.2% on every layer but Metal5 C, -5.06% (open); estimated wire capacitance -0.57% and +0.47% | own correlation check |
+| Post-route WNS from estimates | within 0.15 ns of extracted | partition 0.000 ns; top 0.113 ns | own correlation check |
+| Stage margins (setup at slow) | placement 0.87, tree 0.44, global route 0.26 ns | partition +1.07, +1.66, +1.67 ns, losses inside their margins; top +0.79 (open), +0.66, +0.26 ns, losses 0.33 and -0.07 ns | own margin check |
 | Coverage | 90% lines and branches | top 96.6% / 95.4% | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | sign-off |
-| Power (estimate) | none stated | top 161.0 mW with each partition's 26.9 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
+| Power (estimate) | none stated | top 160.7 mW with each partition's 26.9 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
+
+Closed in this release: the top's clock-tree and global-route margins
+(missed in run 17), the reproduction of both records by a run from an
+empty build, the reset check on main's RTL, three faults of the top's ECO
+that run 19 showed (design review, findings C-8 to C-10), and better
+tests for the partition's four surviving mutants.
 
 `TAPS` is 4. A first Yosys synthesis of the partition counted 8,507, 12,903
 and 14,425 cells at 2, 4 and 6 taps; at 4 taps the placed partition holds
@@ -82,18 +94,26 @@ cells were an estimate; the Specification, section 5, gives its measured
 synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
 
 Weaknesses known and not closed:
-- The top's placement closes at +0.86 ns, 0.01 ns under its margin, with
-  repair aimed at the margin; three changes (repair to the margin, the
-  engine's registered twiddle lookup, carry-save rows and bank-side sums,
-  and the output register's enable) moved it from +0.12 ns, and the last
-  paths are the engine's scaling register and the output register.
-- The global-route stage reads -0.29 ns: a drive-1 placement buffer on
-  0.306 pF and 103 pins over the flow's slew and load limits remain after
-  its last route (finding C-4). A repair after that route stopped the
-  stage (EST-0104) and was taken out; the ECO repairs them on extracted
-  parasitics.
-- The top's ECO routes the design again and lost 0.6 to 0.7 ns of setup in
-  runs 16 and 17 (+0.77 ns after its sizing, +0.079 ns at sign-off).
+- The top's placement closes at +0.79 ns against its 0.87 ns margin, on
+  the complex multiplier's Booth rows (`k1_high[25]`), where repair by
+  sizing and pin swaps stops (RSZ-0062). Three changes (repair to the
+  margin, the engine's registered twiddle lookup, carry-save rows and
+  bank-side sums, and the output register's enable) moved it from
+  +0.12 ns; run 17's layout of the earlier engine text closed at +0.86 ns.
+- The global-route stage meets its margin (+0.26 ns), but pins over the
+  flow's slew and load limits remain after its last route, up to 2.2 ns of
+  slew on the Booth rows (finding C-4). A repair after that route stopped
+  the stage (EST-0104) and was taken out; the ECO repairs them on
+  extracted parasitics.
+- The ECO routes every signal net again from its guides. On run 20 the
+  router's own count was 0 after the antenna rounds while `check_drc`
+  found four TopMetal1 spacing markers; the ECO now checks and routes such
+  nets again (finding C-10).
+- Stage stamps hash each input's path as well as its content, so a
+  checkout at another path rebuilds every stage. Own checks or a hand-off
+  run from a second clone that shares a build rebuild the partition there.
+- The top's Metal5 capacitance value is 5.06% under the extraction of
+  run 21 (Closure Report, section 1.3).
 - Mutants that survive: three at the top and four in the partition. Two of
   the top's are caught by checks in the unit benches (the top bench may not
   reach inside the design); the third (the estimator's write data while no
@@ -154,8 +174,9 @@ placement with its gate, the top's synthesis, `signoff run --early` at both
 levels and the floorplan check. `.ci/run` installs what it needs and calls
 it. `make signoff` rebuilds both levels and runs the full sign-off and the
 own checks of both levels, outside CI; at 12 threads it took about
-90 minutes from an empty build (run 16 and 17), and it writes each step's
+100 minutes from an empty build on a shared machine (run 21), and it writes each step's
 wall time to `build/wall_times.txt`. `make handoff` then builds the
 hand-off views of both levels with a manifest and reads each one back
-(Integration Notes, section 9); on run 17's build it took about two
-minutes.
+(Integration Notes, section 9). `make release` runs `make signoff`, the
+release bars of both levels and `make handoff` in turn; run 21 took
+112 minutes.
