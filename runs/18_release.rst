@@ -1,6 +1,6 @@
-=======================================================
-Runs 18 to 21: main's RTL through the flow, release 1.0
-=======================================================
+==================================================================
+Runs 18 to 22: main's RTL through the flow, release 1.0, trials
+==================================================================
 
 Run 18 is ``make signoff`` from a clean clone of main at commit fb6cddc
 with an empty build, 12 threads. It was ended by the end of a working
@@ -10,7 +10,9 @@ run 18's stages up to the top's clock tree by their content hashes. Run 20
 is the top's ECO of commits 5485f85 and 6ae4a08, finish and GDS on a copy
 of run 19's build, followed by a ``--record`` sign-off of the top.
 Run 21 is ``make release`` from a clean clone of main with an empty build.
-Every stage of runs 18 to 21 ran with 12 threads.
+Every stage of runs 18 to 21 ran with 12 threads. Run 22 holds two trials
+of the top's placement repair on run 21's power-grid database, taken
+through the tree and the global route and not landed.
 
 1 Runs 18 and 19
 ================
@@ -180,7 +182,47 @@ read each one back::
 All 83 read-back items passed. ``make release`` exited 1 because the own
 checks failed, as its recipe intends.
 
-4 Wall Times
+4 Run 22
+========
+
+Placement repair stops at +0.79 ns with RSZ-0062 (section 1). Two trials
+on run 21's power-grid database changed only the placement stage's repair
+and ran the tree and the global-route stage unchanged. Placement ran with
+4 threads (22a) and 3 threads (22b), the tree and the global route with
+12, so the figures are indicative of a 12-thread build, not equal to it.
+
+- 22a: a second ``repair_timing`` after the first legalization, on the
+  legalized positions, followed by another legalization. Removing
+  ``-skip_last_gasp`` alone left +0.79 ns.
+- 22b: as 22a, with the top's Metal5 capacitance at 0.1893 fF/um, the
+  mean of the fits of runs 17, 19 and 21 (Closure Report, section 1.3).
+
+The second repair took the Booth rows over the margin::
+
+    final |  0 |  0 |  0 |  0 |  7 |  +0.0% |  0.872 | ... | u_engine.u_butterfly.u_multiplier.k1_high\[...
+
+The stage figures are listed below (flow estimates at the slow corner, mode
+``func``).
+
+===========================  ============  ============  ============
+Stage                        Run 21        Trial 22a     Trial 22b
+===========================  ============  ============  ============
+Placement                    +0.79 ns      +0.89 ns      +0.89 ns
+Clock tree                   +0.66 ns      +0.66 ns      +0.66 ns
+Global route, before repair  -0.51 ns      -0.45 ns      -0.53 ns
+Global route, last           +0.26 ns      +0.08 ns      -0.16 ns
+===========================  ============  ============  ============
+
+In both trials the global-route stage's repair found no setup path under
+its 0.26 ns margin (RSZ-0098), and the stage's last global route of the
+whole repaired design then read +0.08 and -0.16 ns. The placement fix
+therefore moves the miss to the global route, where the route after repair
+shifts the estimate by up to 0.4 ns from one layout to the next. Neither
+change was landed. A fix of the top's margins needs that last route to
+keep the repaired nets' estimates, for example by an incremental route of
+the nets that repair touched.
+
+5 Wall Times
 ============
 
 The wall time of each step, from ``build/wall_times.txt`` and the stage

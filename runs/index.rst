@@ -47,6 +47,7 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 20     fsc_top      sign-off     +0.332       0.00      +0.032     0           0          39,134      `18_release.rst`_
 21     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `18_release.rst`_
 21     fsc_top      sign-off     +0.332       0.00      +0.032     0           0          39,134      `18_release.rst`_
+22     fsc_top      glob. route  +0.08        0.00      -0.39      not run     not run    not kept    `18_release.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -68,7 +69,8 @@ tree's figures. Run 19 reused run 18's stages up to the tree, and its top
 failed sign-off on two antenna nets and one fanout (findings C-8 and C-9).
 Run 20 is the ECO of commit 6ae4a08 on run 19's routed top. Run 21 is
 ``make release`` from an empty build (release 1.0), and it reproduced run
-20's figures at both levels. Hold at the partition is before the clock tree, where every
+20's figures at both levels. Run 22 is a trial of placement repair taken to
+the global route (22a in its record), not landed. Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
 database.

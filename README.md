@@ -100,6 +100,9 @@ Weaknesses known and not closed:
   margin, the engine's registered twiddle lookup, carry-save rows and
   bank-side sums, and the output register's enable) moved it from
   +0.12 ns; run 17's layout of the earlier engine text closed at +0.86 ns.
+  A trial with a second repair on the legalized placement reached
+  +0.89 ns, but its global route then read +0.08 ns (run 22), so it was
+  not landed.
 - The global-route stage meets its margin (+0.26 ns), but pins over the
   flow's slew and load limits remain after its last route, up to 2.2 ns of
   slew on the Booth rows (finding C-4). A repair after that route stopped
