@@ -40,7 +40,7 @@ layout.
 
 - `fsc_antenna`: SIGNOFF PASS inside `make signoff` (29 checks, `record`
   included) and under `--release`.
-- `fsc_top`: SIGNOFF PASS inside `make signoff` (29 checks, `record`
+- `fsc_top`: SIGNOFF PASS inside `make signoff` (30 checks, `record`
   included, reproducing the record of run 20) and under `--release`.
   Setup and hold are met in both modes at every corner, and DRC, LVS,
   routing, antennas, parasitics, the grid and IR drop, clocks,
@@ -50,7 +50,7 @@ layout.
   the scan flush of every chain, the four-state reset simulation, the
   partition's utilization, the partition's wire correlation and stage
   margins pass. At the top, one of six margin checks (placement) and one
-  of 14 correlation checks (Metal5 capacitance) fail, so `make signoff`
+  of 15 correlation checks (Metal5 capacitance) fail, so `make signoff`
   and `make release` exit 1.
 - Hand-off: `make handoff` built 32 files with their manifest,
   and the read-back passed all 83 items (Integration Notes,
