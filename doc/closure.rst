@@ -82,10 +82,10 @@ TopMetal1  79,870        76,580        0.1580      12.7        -0.29%     +1.19%
 
 Metal5's capacitance misses the 5% limit by 0.06%, so the top's correlation
 check fails. The value was fitted on run 11 and met run 17's layout within
-0.05%. Since the engine's changes and main's text of it, the top carries
-260,000 um of Metal5 against 227,000 um in run 17, more densely packed, and
-the fitted value rose from 0.1834 fF/um (run 17) to 0.1912 (run 19) and
-0.1932 (run 21). A value of 0.1893 fF/um, the mean of the three, would hold
+0.05%. On main's text of the engine (runs 19 and 21) the top carries
+260,000 um of Metal5 against 227,000 um in run 17, and the fitted value
+rose from 0.1834 fF/um (run 17) to 0.1912 (run 19) and 0.1932 (run 21).
+Why the capacitance per um of Metal5 rose has not been traced. A value of 0.1893 fF/um, the mean of the three, would hold
 each within 3.2%. It is not in release 1.0, because it changes every stage
 of the top and so the layout that the record holds.
 
