@@ -207,9 +207,8 @@ Specification, section 3.
 On the release run (run 21) these values held every layer of the partition
 within 1.1% of the extraction, and every layer of the top within 1.2%
 except Metal5's capacitance, which read 5.06% low against the 5% limit.
-The top now carries more Metal5 than on run 11, where its value was
-fitted, and the fits of runs 17, 19 and 21 give 0.1834, 0.1912 and
-0.1932 fF/um. The next build of the top takes their mean, 0.1893 fF/um
+The top's value was fitted on run 11, and the fits of runs 17, 19 and 21
+give 0.1834, 0.1912 and 0.1932 fF/um. The next build of the top takes their mean, 0.1893 fF/um
 (Closure Report, section 1.3). A later block fits its own values on its
 first routed run, as above, and refits them when its routing changes.
 
