@@ -144,7 +144,6 @@ proc reroute_marked_nets {rounds} {
 proc diode_partition_loads {reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
     set added 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "fsc_antenna"} continue
@@ -175,10 +174,7 @@ proc diode_partition_loads {reach} {
                     }
                 }
                 if {$covered} continue
-                set diode [odb::dbInst_create $block $diode_master eco_boundary_diode_$added]
-                $diode setLocation $x $y
-                $diode setPlacementStatus PLACED
-                [$diode findITerm $::env(DIODE_PIN)] connect $net
+                place_diode $net $x $y eco_boundary_diode_$added
                 lappend diodes [list $x $y]
                 incr added
             }

@@ -99,7 +99,6 @@ if {$step eq "global"} {
     # break the rule in the merged layout while check_antennas passes. A
     # diode goes beside each partition input and beside each gate that a
     # partition output drives.
-    set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
     set diodes 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "fsc_antenna"} continue
@@ -120,11 +119,8 @@ if {$step eq "global"} {
                 continue
             }
             foreach target $targets {
-                set diode [odb::dbInst_create $block $diode_master boundary_diode_$diodes]
                 lassign [$target getAvgXY] found x y
-                $diode setLocation $x $y
-                $diode setPlacementStatus PLACED
-                [$diode findITerm $::env(DIODE_PIN)] connect $net
+                place_diode $net $x $y boundary_diode_$diodes
                 incr diodes
             }
         }

@@ -58,6 +58,15 @@ proc report_stage_timing {stem} {
         -fields {slew cap fanout} -digits 3 > $reports/${stem}_hold_paths.txt
 }
 
+# An antenna diode on net at (x, y) in DBU, legalized later
+proc place_diode {net x y name} {
+    set master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+    set diode [odb::dbInst_create [ord::get_db_block] $master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm $::env(DIODE_PIN)] connect $net
+}
+
 # Antennas left by a detailed route: diodes, then a reroute of what
 # changed, three rounds at most
 proc repair_route_antennas {stem} {

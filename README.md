@@ -27,9 +27,11 @@ before the first sign-off began, so both sign-offs, the release bars and
 the views are of commit 7324049. `make release` runs `make signoff`, then
 `signoff run --release` on both levels on its build, then `make handoff`.
 Main after commit 7324049 differs from the release in documents, run
-records, the pending list and one comment of `flow/fsc_top/eco.tcl`. That
-comment changes the ECO's content hash, so a build of main runs the ECO
-stage again.
+records, the pending list, one comment of `flow/fsc_top/eco.tcl`, and one
+procedure that places an antenna diode, which the routing stage and the
+ECO now share from `flow/fsc_top/route_common.tcl` with the same commands.
+These change the content hashes of the top's routing stages, so a build of
+main runs them again from the global route.
 
 The design is not signed off. Both levels give SIGNOFF PASS, but two of
 the project's own checks fail at the top: placement closes at +0.79 ns
