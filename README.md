@@ -114,6 +114,11 @@ Weaknesses known and not closed:
   router's own count was 0 after the antenna rounds while `check_drc`
   found four TopMetal1 spacing markers; the ECO now checks and routes such
   nets again (finding C-10).
+- The routing stage places its partition boundary diodes before its own
+  repair, and the ECO adds diodes beside the gates that repair put on
+  partition outputs later (finding C-8). Placing them after the stage's
+  repair would mend this where it arises; it changes the routed layout
+  and has not been run.
 - Stage stamps hash each input's path as well as its content, so a
   checkout at another path rebuilds every stage. Own checks or a hand-off
   run from a second clone that shares a build rebuild the partition there.
