@@ -107,10 +107,16 @@ read_constraints $::env(SDC_FILE)
 # ============================================================================
 # Repair sizes cells, swaps pins and removes buffers, but inserts none. With
 # buffering allowed it strung long chains of rebuffer cells along paths, and
-# the legalized result was worse.
+# the legalized result was worse. Repair runs twice, each time on legalized
+# positions: one repair stopped at +0.79 ns on the multiplier's Booth rows
+# (RSZ-0062, run 21), and a second one on the legalized placement reached
+# +0.89 ns (trial 22a).
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap" -skip_last_gasp
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap"
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

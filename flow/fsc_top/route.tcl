@@ -146,15 +146,16 @@ if {$step eq "global"} {
     # Repair on global-route parasitics
     # ========================================================================
     # As after the tree, with 0.08 ns of hold margin for the detailed
-    # route's longer wires.
+    # route's longer wires. The design keeps the routes that repair judged:
+    # repair reroutes the nets it changes, and the incremental route below
+    # takes the nets that the stage's own edits and the legalization touch.
+    # A full route of the repaired design moved the estimate by up to
+    # 0.4 ns from the figures that repair had met (run 22).
+    global_route -start_incremental -allow_congestion
     repair_stage $::env(GRT_SETUP_MARGIN) 0.08
-
-    # The repaired design is routed again in full: an incremental route
-    # that ends with a GCell over stops the stage, and with congestion
-    # allowed it leaves no routes for the parasitic estimate.
     detailed_placement
     file delete -force $reports/6_1_grt_congestion_repair.rpt
-    global_route -congestion_iterations 50 -allow_congestion \
+    global_route -end_incremental -allow_congestion \
         -congestion_report_file $reports/6_1_grt_congestion_repair.rpt
     check_overflow $reports/6_1_grt_congestion_repair.rpt
 
@@ -162,19 +163,11 @@ if {$step eq "global"} {
     # Antennas
     # ========================================================================
     # Diodes where a long wire reaches a gate, with a margin on the ratio for
-    # the detailed route's longer wires.
-    repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 20
+    # the detailed route's longer wires; the repair routes the nets it
+    # changes again, and the detailed router follows these guides.
+    repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 20 -allow_congestion
     check_placement -verbose
     global_connect
-    check_antennas -report_file $reports/6_1_grt_antennas.txt
-
-    # After the diodes, with congestion allowed, the router keeps no routes
-    # for the parasitic estimate (EST-0005), so the design with its diodes
-    # is routed once more; the detailed router follows these guides.
-    file delete -force $reports/6_1_grt_congestion_final.rpt
-    global_route -congestion_iterations 50 -allow_congestion \
-        -congestion_report_file $reports/6_1_grt_congestion_final.rpt
-    check_overflow $reports/6_1_grt_congestion_final.rpt
     check_antennas -report_file $reports/6_1_grt_antennas_final.txt
     estimate_parasitics -global_routing
     report_stage_timing 6_1_grt

@@ -20,11 +20,15 @@
 # (capacitance scaled by that SPEF's 1.12, so they are setup-side values).
 # Metal1 and TopVia2 keep the platform's values: Metal1 carries no routed
 # signal wire and TopVia2 joins power only.
+#
+# Metal5's capacitance is the mean of the same script's FIT lines on the
+# routed tops of runs 17, 19 and 21 (0.1834, 0.1912 and 0.1932 fF/um). The
+# run 11 value (0.1835 fF/um) read 5.06% low on run 21, against the 5% limit.
 
 set_layer_rc -layer Metal2    -resistance 2.84369E-04 -capacitance 1.11170E-04
 set_layer_rc -layer Metal3    -resistance 4.49059E-04 -capacitance 1.94643E-04
 set_layer_rc -layer Metal4    -resistance 5.00766E-04 -capacitance 2.02210E-04
-set_layer_rc -layer Metal5    -resistance 4.43682E-04 -capacitance 1.83463E-04
+set_layer_rc -layer Metal5    -resistance 4.43682E-04 -capacitance 1.89300E-04
 set_layer_rc -layer TopMetal1 -resistance 1.07606E-05 -capacitance 1.58002E-04
 
 set_layer_rc -via Via1    -resistance 2.0E-2
