@@ -164,8 +164,13 @@ if {$step eq "global"} {
     # ========================================================================
     # Diodes where a long wire reaches a gate, with a margin on the ratio for
     # the detailed route's longer wires; the repair routes the nets it
-    # changes again, and the detailed router follows these guides.
-    repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 20 -allow_congestion
+    # changes again, and the detailed router follows these guides. Jumpers
+    # are left out: they lift a Metal5 wire to TopMetal1, the only layer
+    # that crosses the SRAM column north-south. With jumpers kept (135 on
+    # 105 nets), 374 nets had TopMetal1 guides against 252 in run 21, and
+    # the detailed route stood at 464 violations after ten iterations, 351
+    # of them on TopMetal1 over the SRAM column (run 23, first attempt).
+    repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 20 -diode_only -allow_congestion
     check_placement -verbose
     global_connect
     check_antennas -report_file $reports/6_1_grt_antennas_final.txt
