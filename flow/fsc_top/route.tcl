@@ -146,18 +146,47 @@ if {$step eq "global"} {
     # Repair on global-route parasitics
     # ========================================================================
     # As after the tree, with 0.08 ns of hold margin for the detailed
-    # route's longer wires. The design keeps the routes that repair judged:
-    # repair reroutes the nets it changes, and the incremental route below
-    # takes the nets that the stage's own edits and the legalization touch.
-    # A full route of the repaired design moved the estimate by up to
-    # 0.4 ns from the figures that repair had met (run 22).
-    global_route -start_incremental -allow_congestion
+    # route's longer wires. The repaired design is then routed again in
+    # full, so that the router spreads repair's new nets with the rest.
+    # Repair reroutes the nets it changes one at a time, and with those
+    # routes kept, 350 to 374 nets had TopMetal1 guides against 252 in run
+    # 21, and the detailed route stood at 460 to 630 violations from its
+    # fifth iteration on, three in four on TopMetal1 at the SRAM column
+    # (run 23, first and second attempts; run 21 had 2 after four).
     repair_stage $::env(GRT_SETUP_MARGIN) 0.08
     detailed_placement
     file delete -force $reports/6_1_grt_congestion_repair.rpt
-    global_route -end_incremental -allow_congestion \
+    global_route -congestion_iterations 50 -allow_congestion \
         -congestion_report_file $reports/6_1_grt_congestion_repair.rpt
     check_overflow $reports/6_1_grt_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_stage_timing 6_1_grt_rerouted
+
+    # ========================================================================
+    # Repair on the last route
+    # ========================================================================
+    # The full route moved setup by up to 0.4 ns from what repair had met
+    # (run 22: +0.08 and -0.16 ns against a margin of 0.26 ns), and left
+    # hold at -0.39 ns (run 21). Setup is repaired again by sizing and pin
+    # swaps and hold by delay cells, which add no long net, and only the
+    # nets that this repair and the legalization touch are routed again.
+    global_route -start_incremental -allow_congestion
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 \
+        -sequence "sizeup,swap"
+    utl::info FLW 152 "[upsize_gating_paths] cells upsized on clock gate enable paths"
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    unset_dont_use $::env(HOLD_BUF_CELLS)
+    repair_timing -hold -hold_margin 0.08
+    mend_hold 0.08
+    set_dont_use $::env(DONT_USE_CELLS)
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+    bypass_hold_cells_on_gating_paths
+    detailed_placement
+    file delete -force $reports/6_1_grt_congestion_last.rpt
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $reports/6_1_grt_congestion_last.rpt
+    check_overflow $reports/6_1_grt_congestion_last.rpt
 
     # ========================================================================
     # Antennas
@@ -166,10 +195,8 @@ if {$step eq "global"} {
     # the detailed route's longer wires; the repair routes the nets it
     # changes again, and the detailed router follows these guides. Jumpers
     # are left out: they lift a Metal5 wire to TopMetal1, the only layer
-    # that crosses the SRAM column north-south. With jumpers kept (135 on
-    # 105 nets), 374 nets had TopMetal1 guides against 252 in run 21, and
-    # the detailed route stood at 464 violations after ten iterations, 351
-    # of them on TopMetal1 over the SRAM column (run 23, first attempt).
+    # that crosses the SRAM column north-south (135 jumpers on 105 nets in
+    # run 23's first attempt).
     repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 20 -diode_only -allow_congestion
     check_placement -verbose
     global_connect
