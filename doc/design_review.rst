@@ -367,3 +367,19 @@ record ``18_release``).
        net of a marker again and stops with an error if markers remain
        after three rounds.
      - run 21, sign-off ``routing`` (met)
+   * - C-11
+     - The global-route stage's last full route of the repaired design
+       moved setup by up to 0.4 ns from what its repair had met (trials
+       22a and 22b: +0.08 and -0.16 ns against a margin of 0.26 ns) and
+       left hold at -0.39 ns (run 21). Keeping repair's own routes in its
+       place crowded TopMetal1 at the SRAM column (350 to 374 nets with
+       TopMetal1 guides against 252), and the detailed route stood at 460
+       to 630 violations from its fifth iteration on (run 23, first and
+       second attempts).
+     - major
+     - The stage routes the repaired design in full as before, then
+       repairs setup by sizing and pin swaps and hold by delay cells on
+       that route, and routes only the nets that this repair and the
+       legalization touched. Antenna repair at the stage places diodes
+       only: its jumpers lift Metal5 wires to TopMetal1.
+     - run 23, margin script

@@ -190,11 +190,16 @@ proc diode_partition_loads {reach} {
 # 0.654 ns: its drive-1 driver stood 13 um from the SRAM pin but also drove
 # a buffer and two diodes 330 um away. Any driver of drive 1 or 2 of an
 # SRAM input whose net reaches a load, the SRAM input or another, more than
-# REACH um away becomes the drive-4 cell of its family.
+# REACH um away becomes the drive-4 cell of its family. A family without a
+# drive-4 cell (the scan flops) keeps its cell, and its loads more than
+# REACH um away get a drive-4 buffer beside the driver: in run 23 a
+# sg13g2_sdfrbpq_2 beside u_work1 drove B_DIN[11] and a scan input 228 um
+# away, and sign-off read 0.856 ns of slew at the SRAM pin (at most 0.595).
 proc strengthen_sram_drivers {reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set resized 0
+    set buffered 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$master isBlock] || [$master getName] eq "fsc_antenna"} continue
@@ -216,12 +221,30 @@ proc strengthen_sram_drivers {reach} {
                 }
             }
             if {!$far} continue
-            if {[get_lib_cells -quiet */${family}_4] eq ""} continue
-            replace_cell [$cell getName] ${family}_4
-            incr resized
+            if {[get_lib_cells -quiet */${family}_4] ne ""} {
+                replace_cell [$cell getName] ${family}_4
+                incr resized
+                continue
+            }
+            set far_pins {}
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                lassign [$load getAvgXY] found x y
+                if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
+                    set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                    if {[llength $pin] != 1} {
+                        utl::error FLW 193 "no timing pin for [[$load getInst] getName]/[[$load getMTerm] getName]"
+                    }
+                    lappend far_pins $pin
+                }
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far_pins \
+                -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+                -buffer_name sram_far_buffer_$buffered -net_name sram_far_net_$buffered
+            incr buffered
         }
     }
-    utl::info FLW 175 "$resized drivers of SRAM inputs with loads over $reach um away made drive 4"
+    utl::info FLW 175 "$resized drivers of SRAM inputs with loads over $reach um away made drive 4, $buffered far load groups buffered"
 }
 
 # ============================================================================
