@@ -48,6 +48,9 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 21     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `18_release.rst`_
 21     fsc_top      sign-off     +0.332       0.00      +0.032     0           0          39,134      `18_release.rst`_
 22     fsc_top      glob. route  +0.08        0.00      -0.39      not run     not run    not kept    `18_release.rst`_
+23     fsc_top      sign-off     +0.382       0.00      +0.050     0           0          39,188      `23_closure.rst`_
+24     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `23_closure.rst`_
+24     fsc_top      sign-off     +0.382       0.00      +0.050     0           0          39,188      `23_closure.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -70,7 +73,12 @@ failed sign-off on two antenna nets and one fanout (findings C-8 and C-9).
 Run 20 is the ECO of commit 6ae4a08 on run 19's routed top. Run 21 is
 ``make release`` from an empty build (release 1.0), and it reproduced run
 20's figures at both levels. Run 22 is a trial of placement repair taken to
-the global route (22a in its record), not landed. Hold at the partition is before the clock tree, where every
+the global route (22a in its record), not landed. Run 23 is ``make
+signoff`` from an empty build whose top was built three times, each time
+from the stage that the next commit changed, and recorded by a
+``--record`` sign-off (commit 9f92af8). Run 24 is ``make release`` from
+an empty build; its ``make signoff`` passed every check of both levels
+and exited 0, reproducing run 23's record. Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
 database.
@@ -87,6 +95,7 @@ database.
 .. _13_closure_trials.rst: 13_closure_trials.rst
 .. _15_closure_signoff.rst: 15_closure_signoff.rst
 .. _18_release.rst: 18_release.rst
+.. _23_closure.rst: 23_closure.rst
 
 The RC correlation and stage-margin figures of the signed-off partition are
 in `08_correlation.rst`_.
@@ -100,6 +109,6 @@ The placed partition (SRAMs along the north edge, pins on the west, east and
 south edges) is ``fsc_antenna_place.png``, and the placed top (four partitions
 along the west side, SRAM pairs against the east edge) is
 ``fsc_top_place.png``; the routed partition of run 5 is
-``fsc_antenna_final.png``, and the routed top of run 21 is
-``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 21
+``fsc_antenna_final.png``, and the routed top of run 24 is
+``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 24
 by ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.
