@@ -43,8 +43,8 @@ and 14 (Technology Set-up Notes, section 4).
 1.2 Partition
 -------------
 
-The partition's figures below come from its layout of run 21, the release
-run, which is the same layout as that of runs 16 to 19. Lengths are in um, and errors are the flow's figure
+The partition's figures below come from its layout of run 24, which is the
+same layout as that of runs 16 to 21. Lengths are in um, and errors are the flow's figure
 against the extracted one.
 
 =========  ============  ============  ==========  ==========  =========  =========
@@ -66,34 +66,35 @@ estimates is 1.671 ns, equal to the extracted 1.671 ns.
 1.3 Top
 -------
 
-The top's figures below come from its layout of run 21, checked against
-the extraction of that run's sign-off.
+The top's figures below come from its layout of runs 23 and 24 (the same
+layout; Runs 23 and 24, section 3), checked against the extraction of run
+24's sign-off.
 
 =========  ============  ============  ==========  ==========  =========  =========
 Layer      Estimated     Routed        Flow C      Extracted   C error    R error
            length        length        (fF/um)     C (pF)
 =========  ============  ============  ==========  ==========  =========  =========
-Metal2     1,155,440     720,346       0.1112      128.3       +0.11%     +0.30%
-Metal3     844,725       846,830       0.1946      164.6       -0.09%     -0.30%
-Metal4     262,218       299,965       0.2022      53.0        +0.01%     -0.28%
-Metal5     259,311       260,333       0.1835      50.1        -5.06%     +0.22%
-TopMetal1  79,870        76,580        0.1580      12.7        -0.29%     +1.19%
+Metal2     1,151,659     717,907       0.1112      127.5       +0.40%     +0.30%
+Metal3     838,959       839,741       0.1946      162.4       +0.58%     -0.15%
+Metal4     271,770       307,245       0.2022      54.9        +0.09%     +1.10%
+Metal5     267,861       269,676       0.1893      52.0        -2.46%     -0.06%
+TopMetal1  76,241        73,599        0.1580      12.1        -0.64%     +0.45%
 =========  ============  ============  ==========  ==========  =========  =========
 
-Metal5's capacitance misses the 5% limit by 0.06%, so the top's correlation
-check fails. The value was fitted on run 11 and met run 17's layout within
-0.05%. On main's text of the engine (runs 19 and 21) the top carries
-260,000 um of Metal5 against 227,000 um in run 17, and the fitted value
-rose from 0.1834 fF/um (run 17) to 0.1912 (run 19) and 0.1932 (run 21).
-Why the capacitance per um of Metal5 rose has not been traced. A value of 0.1893 fF/um, the mean of the three, would hold
-each within 3.2%. It is not in release 1.0, because it changes every stage
-of the top and so the layout that the record holds.
+Every layer lies within 2.5% of the extraction. Metal5's value is 0.1893
+fF/um, the mean of the fits on runs 17, 19 and 21 (0.1834, 0.1912 and
+0.1932 fF/um), in place of run 11's 0.1835, which read 5.06% low on run 21.
+The fit on runs 23 and 24 is 0.1941 fF/um, so the fitted value has risen
+with each layout since run 17, while the top's Metal5 grew from 227,000 um
+(run 17) to 260,000 um (run 21) and 270,000 um (runs 23 and 24). Why the
+capacitance per um of Metal5 rises with its length has not been traced;
+at 0.1893 fF/um the fits of runs 17 to 24 all lie within 3.2%.
 
-The placement value (0.1843 fF/um, 0.4331 ohm/um) lies within 0.60% of the
-extraction over 2,204,054 um of routed wire, and the layer sums lie within
+The placement value (0.1843 fF/um, 0.4331 ohm/um) lies within 0.48% of the
+extraction over 2,208,169 um of routed wire, and the layer sums lie within
 0.01% of the merged extraction. The estimate's wire capacitance over all
-nets is 440.3 pF against 438.2 pF extracted (+0.47%). The WNS on
-global-route estimates is +0.445 ns against +0.332 ns extracted, 0.113 ns
+nets is 443.5 pF against 438.6 pF extracted (+1.11%). The WNS on
+global-route estimates is +0.308 ns against +0.382 ns extracted, 0.073 ns
 apart. The estimate is taken on the final routed netlist, after the ECO,
 from the guides that the ECO's route followed.
 
@@ -117,7 +118,7 @@ that stage to sign-off (stage WNS less sign-off WNS) must stay inside the
 same margin. The margins are derived in the Specification, section 3.1, and
 the margin script (``scripts/stage_margins.tcl``) reads each stage's
 summary and the sign-off report of the same layout. The table below gives
-run 21's figures in ns.
+run 24's figures in ns.
 
 ===========  ============  =========  =========  ========  ======  ==========
 Level        Stage         Stage WNS  Sign-off   Loss      Margin  Result
@@ -125,23 +126,33 @@ Level        Stage         Stage WNS  Sign-off   Loss      Margin  Result
 fsc_antenna  placement     +1.07      +1.671     -0.601    0.87    met
 fsc_antenna  clock tree    +1.66      +1.671     -0.011    0.44    met
 fsc_antenna  global route  +1.67      +1.671     -0.001    0.26    met
-fsc_top      placement     +0.79      +0.332     +0.458    0.87    WNS short
-fsc_top      clock tree    +0.66      +0.332     +0.328    0.44    met
-fsc_top      global route  +0.26      +0.332     -0.072    0.26    met
+fsc_top      placement     +0.89      +0.382     +0.508    0.87    met
+fsc_top      clock tree    +0.66      +0.382     +0.278    0.44    met
+fsc_top      global route  +0.32      +0.382     -0.062    0.26    met
 ===========  ============  =========  =========  ========  ======  ==========
 
-At the top, placement repairs setup with sizing and pin swaps only, and it
-stops at +0.79 ns on the complex multiplier's Booth rows
-(``k1_high[25]``)::
+At the top, placement repairs setup with sizing and pin swaps only, twice,
+each time on legalized positions. One repair stopped at +0.79 ns on the
+complex multiplier's Booth rows (``k1_high[25]``, RSZ-0062, run 21); the
+second, after the first legalization, reached the margin::
 
-    [WARNING RSZ-0062] Unable to repair all setup violations.
+    final |  0 |  0 |  0 |  0 |  7 |  +0.0% |  0.872 | ... | u_engine.u_butterfly.u_multiplier.k1_high\[25\]$_DFF_P_/D
 
 Repair with buffering at placement strung chains of buffers along the
-paths in earlier runs, and the legalized result was worse. The clock tree
-and the global route meet their margins. The global route's last estimate
-still leaves pins over the flow's slew and load limits (up to 2.2 ns of
-slew on the Booth rows), which the ECO repairs on the extraction. The ECO
-sizes every path under 0.8 ns on its extraction, and its route of the whole
-design took back 0.21 ns in run 21 (+0.544 ns after sizing by the ECO's
-own report, +0.332 ns at sign-off), against 0.69 ns in run 17. The placement
-miss stands in the pending list with its figure.
+paths in earlier runs, and the legalized result was worse.
+
+The global-route stage repairs on its first route, routes the repaired
+design in full, and repairs once more on that route by sizing, pin swaps
+and delay cells, routing only the nets that this last repair touched. The
+full route moved setup from the margin to -0.60 ns in run 24, and four
+cells sized up brought it to +0.32 ns. Before, the stage ended on its full
+route (run 21: +0.26 ns; trials 22a and 22b: +0.08 and -0.16 ns). Keeping
+the first repair's own routes instead crowded TopMetal1 at the SRAM column,
+and the detailed route did not converge (design review, finding C-11).
+
+The global route's last estimate still leaves pins over the flow's slew
+and load limits (up to 2.26 ns of slew on the Booth rows), which the ECO
+repairs on the extraction. The ECO sizes every path under 0.8 ns on its
+extraction; it started at +0.43 ns in run 24, and finish read +0.38 ns on
+its own extraction, against sign-off's +0.382 ns.
+

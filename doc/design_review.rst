@@ -261,7 +261,9 @@ names its fix and the run that covers it. Run 17 is ``make signoff`` on run
 16's clean build with a new ECO (run record ``15_closure_signoff``). Run 21
 is ``make release`` from a clean clone with an empty build, and findings
 C-8 to C-10 were raised by run 19, its forerunner on the same sources (run
-record ``18_release``).
+record ``18_release``). Run 24 is ``make release`` from a clean clone with
+an empty build, whose ``make signoff`` passed every check of both levels;
+C-11 was raised by run 23, its forerunner (run record ``23_closure``).
 
 .. list-table::
    :header-rows: 1
@@ -291,11 +293,13 @@ record ``18_release``).
        sums are formed ahead of the bank select, and the multiplier sums its
        rows and halves in carry-save rows ahead of one adder.
        ``sym_tready`` only enables the output register. The ECO sizes setup
-       to 0.8 ns to spare before its route. Run 21: placement +0.79 ns,
-       tree +0.66 ns, global route +0.26 ns, sign-off +0.332 ns, so the
-       tree and the global route meet their margins and losses, and
-       placement misses by 0.08 ns on the multiplier's Booth rows.
-     - run 21, margin script (placement not met, three attempts)
+       to 0.8 ns to spare before its route. Placement repairs twice, each
+       time on legalized positions, and the global-route stage repairs
+       again on its last route (C-11). Run 21: placement +0.79 ns, tree
+       +0.66 ns, global route +0.26 ns, sign-off +0.332 ns. Run 24:
+       placement +0.89 ns, tree +0.66 ns, global route +0.32 ns, sign-off
+       +0.382 ns, every loss inside its margin.
+     - run 24, margin script (met)
    * - C-3
      - The global-route estimate carried 31% more wire capacitance than the
        extraction at the partition (run 12), and the top's estimate read
@@ -306,8 +310,9 @@ record ``18_release``).
        level's layer values are per um of the length that the estimate
        books, and the check compares the flow's value times that length
        with the extraction, and the total wire capacitance too.
-     - run 21, correlation script (partition met; top met on every layer
-       but Metal5 capacitance, -5.06% against 5%, open)
+     - run 24, correlation script (met: every layer of both levels within
+       2.5%; the top's Metal5 capacitance, -5.06% in run 21, is the mean
+       of three fits and reads -2.46%)
    * - C-4
      - In run 12 a drive-1 buffer on the binding path carried 0.254 pF after
        the last global route, over the flow's 0.2 pF limit, and its launch
@@ -317,9 +322,13 @@ record ``18_release``).
        stage (EST-0104) and was taken out. In run 16 a drive-1 buffer on
        0.306 pF and 103 pins over the flow's limits remained after that
        route, and in run 21 pins on the Booth rows stood at up to 2.2 ns of
-       slew after it. The ECO repairs them on extracted parasitics, and
-       sign-off's electrical checks pass.
-     - run 21, global-route stage report (open)
+       slew after it, and in run 24 at up to 2.26 ns. The ECO repairs them
+       on extracted parasitics, and sign-off's electrical checks pass. In
+       run 23 one SRAM input still stood over its limit at sign-off
+       (0.856 ns against 0.595 ns), driven by a scan flop without a
+       drive-4 cell; the ECO now buffers such a driver's far loads.
+     - run 24, global-route stage report (open), sign-off ``electrical``
+       (met)
    * - C-5
      - The README said that both levels were signed off while
        ``make signoff`` exited 1.
@@ -381,5 +390,6 @@ record ``18_release``).
        repairs setup by sizing and pin swaps and hold by delay cells on
        that route, and routes only the nets that this repair and the
        legalization touched. Antenna repair at the stage places diodes
-       only: its jumpers lift Metal5 wires to TopMetal1.
-     - run 23, margin script
+       only: its jumpers lift Metal5 wires to TopMetal1. Run 24: global
+       route +0.32 ns, hold +0.08 ns, 259 nets with TopMetal1 guides.
+     - run 24, margin script (met)

@@ -25,9 +25,9 @@ chip only through the top's views.
 
 Pin positions, port budgets and scan chains come from run 11, whose
 floorplan and pin placement later runs kept. Timing, clock, power and IR
-figures come from run 21, ``make release`` from a clean clone of commit
-7324049 with an empty build (Run record, section 1), in which both levels
-passed sign-off and its release bars. Results and the state of sign-off are kept in the Run
+figures come from run 24, ``make release`` from a clean clone with an
+empty build (Run record, section 1), in which both levels passed sign-off,
+every own check and the release bars (release 1.1, commit 9f92af8). Results and the state of sign-off are kept in the Run
 record and in the README, and a figure that rests on an abstract or
 typical-only view is marked as an estimate.
 
@@ -90,33 +90,33 @@ delay as its internal latency and balance its other ``core_clk`` sinks to
 it. The SRAM clock pins are fed about 0.7 ns ahead of the flops on purpose,
 to meet the macros' hold times, and must not be rebalanced.
 
-The flat timing check of run 21, over both levels on sign-off's netlists and
+The flat timing check of run 24, over both levels on sign-off's netlists and
 extracted parasitics, measured the figures below at the ``core_clk`` pin.
 
 =====================================  ============  ============  ======
 Figure                                 Slow corner   Fast corner   Limit
 =====================================  ============  ============  ======
-insertion delay to any flop or SRAM    2.982 ns      1.418 ns      5.1 ns
-skew over the flops of both levels     0.494 ns      0.310 ns      0.7 ns
+insertion delay to any flop or SRAM    3.155 ns      1.549 ns      5.1 ns
+skew over the flops of both levels     0.627 ns      0.401 ns      0.7 ns
 =====================================  ============  ============  ======
 
 A chip-level timing run with the top's Liberty view sees the clock tree as
 the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
 pin. The values below were read from the views that ``make handoff`` wrote
-from run 21's databases (section 9). Each cell gives the rise
+from run 24's databases (section 9). Each cell gives the rise
 and then the fall value.
 
 ============  ========================  ========================  ========================
 Clock pin     Slow, min / max (ns)      Typical, min / max (ns)   Fast, min / max (ns)
 ============  ========================  ========================  ========================
-``core_clk``  1.507, 1.574 /            0.965, 1.025 /            0.672, 0.704 /
-              2.783, 2.784              1.859, 1.857              1.331, 1.316
-``host_clk``  0.795, 0.781 /            0.519, 0.511 /            0.361, 0.353 /
-              0.988, 0.970              0.647, 0.638              0.453, 0.445
+``core_clk``  1.540, 1.603 /            0.985, 1.044 /            0.686, 0.717 /
+              2.949, 3.031              1.988, 2.064              1.456, 1.493
+``host_clk``  0.795, 0.780 /            0.519, 0.511 /            0.361, 0.353 /
+              0.987, 0.969              0.647, 0.637              0.453, 0.445
 ============  ========================  ========================  ========================
 
-The view's largest ``core_clk`` latency at the slow corner is 0.20 ns below
-the flat check's insertion delay. Until the difference is explained, the
+The view's largest ``core_clk`` latency at the slow corner is 0.12 ns below
+the flat check's insertion delay (run 21: 0.20 ns). Until the difference is explained, the
 flat figure is the one to balance the chip's tree to (section 11).
 
 4 Port Budgets
@@ -265,10 +265,10 @@ on Metal4 are joined by Metal5 straps. The block's static IR drop from its
 TopMetal2 feed points to any cell is held to 36 mV, of which 24 mV fall in
 the top's grid and 12 mV inside the partitions (Specification, section 10).
 Drop in the chip's own grid up to those feed points comes on top. Sign-off
-of run 21 measured a worst drop of 3.38 mV in the top (0.28% of 1.2 V) and
+of run 24 measured a worst drop of 3.19 mV in the top (0.27% of 1.2 V) and
 0.60 mV in the partition (0.050%).
 
-The power figures below are sign-off's of run 21, for mode ``func`` at the
+The power figures below are sign-off's of run 24, for mode ``func`` at the
 typical corner (1.20 V, 25 C) with extracted parasitics. Switching activity
 comes from the bench's workload test in a zero-delay simulation, so glitch
 power is left out and every figure is an estimate. Sign-off reports no power
@@ -278,11 +278,11 @@ for mode ``shift``.
 Level                                  Internal    Switching   Leakage     Total
 =====================================  ==========  ==========  ==========  ==========
 ``fsc_antenna``, each placement        21.63 mW    5.31 mW     0.003 mW    26.94 mW
-``fsc_top`` own logic and SRAMs        39.67 mW    13.24 mW    0.010 mW    52.91 mW
-``fsc_top`` with its four partitions   126.20 mW   34.46 mW    0.024 mW    160.69 mW
+``fsc_top`` own logic and SRAMs        39.70 mW    13.25 mW    0.010 mW    52.97 mW
+``fsc_top`` with its four partitions   126.24 mW   34.47 mW    0.024 mW    160.74 mW
 =====================================  ==========  ==========  ==========  ==========
 
-Of the top's own 52.91 mW, 9.74 mW are in its seven SRAMs and 18.17 mW in
+Of the top's own 52.97 mW, 9.74 mW are in its seven SRAMs and 18.19 mW in
 its clock network.
 
 9 Hand-off Views
@@ -362,10 +362,12 @@ where it is handled and what measures it.
        keeps the latency fixed.
      - workload run, ``iteration_cycles``
 
-11 Items Not Signed Off
-=======================
+11 Open Items
+=============
 
-The items below are open in release 1.0 (run 21).
+Release 1.1 (run 24) is signed off: both levels passed sign-off and every
+own check inside one ``make signoff``, and the pending list is empty. The
+items below stay open for chip integration.
 
 .. list-table::
    :header-rows: 1
@@ -374,19 +376,19 @@ The items below are open in release 1.0 (run 21).
    * - Item
      - State
      - Recorded in
-   * - Stage margin of the top's placement
-     - The top closes placement at +0.79 ns against its 0.87 ns margin, on
-       the complex multiplier's Booth rows. Its clock tree (+0.66 ns) and
-       global route (+0.26 ns) meet their margins, and sign-off setup is
-       met at +0.332 ns. The design is therefore not signed off.
-     - sign-off's pending list, README Release 1.0
    * - Clock latency of the top's Liberty view
-     - The view's largest ``core_clk`` latency lies below the flat
+     - The view's largest ``core_clk`` latency lies 0.12 ns below the flat
        check's insertion delay (section 3), for reasons not yet traced.
+       Balance the chip's tree to the flat figure.
      - this chapter
+   * - Flat skew
+     - 0.627 ns at the slow corner against the 0.7 ns limit (run 21:
+       0.494 ns): 36 top flops behind the engine's accumulator and
+       cross-word leaves arrive at up to 3.04 ns.
+     - README, Release 1.1
    * - Hand-off views
-     - ``make handoff`` in run 21 wrote 32 files with their
-       manifest, and every read-back passed (83 items). The
-       views are of a layout that meets every sign-off check but is not
-       signed off (this section).
+     - ``make handoff`` on run 24's build wrote 32 files with their
+       manifest, and every read-back passed (83 items). The manifest
+       reads "tree dirty, 4 paths differ": the four paths are the run's
+       own log files in the clone's root, which git does not track.
      - this chapter, section 9

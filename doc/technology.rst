@@ -175,7 +175,8 @@ The values were fitted on run 11's routed layouts against sign-off's
 slow-corner SPEF, with capacitance scaled by that SPEF's factor of 1.12, so
 they are setup-side values. The partition's Metal4 resistance and Metal5
 capacitance are the means of the fits on trials 13c and 14b (Runs 13 and 14:
-trials of the closure changes, section 3). The values are listed below in
+trials of the closure changes, section 3), and the top's Metal5 capacitance
+is the mean of the fits on runs 17, 19 and 21. The values are listed below in
 ohm/um and fF/um, and in ohm a cut for the vias. The files hold kohm and
 pF. Where a level keeps the platform's value, the table says so.
 
@@ -187,7 +188,7 @@ Metal1                       8.546      about 0    platform   platform   platfor
 Metal2                       2.535      0.1691     0.2297     0.0821     0.2844     0.1112
 Metal3                       1.543      0.1828     0.4432     0.1866     0.4491     0.1946
 Metal4                       0.6314     0.1665     0.9200     0.2553     0.5008     0.2022
-Metal5                       0.6841     0.0857     0.4411     0.1461     0.4437     0.1835
+Metal5                       0.6841     0.0857     0.4411     0.1461     0.4437     0.1893
 TopMetal1                    not set    not set    not set    not set    0.01076    0.1580
 placement (``-signal``)      2.073      0.1731     0.4540     0.1779     0.4331     0.1843
 clock (``-clock``)           2.486      0.1448     0.4461     0.1748     0.4449     0.1588
@@ -204,12 +205,13 @@ and ``INFO`` lines with the extracted clock wire and via values. These
 replace the lines of the level's file. The check's limits are those of the
 Specification, section 3.
 
-On the release run (run 21) these values held every layer of the partition
-within 1.1% of the extraction, and every layer of the top within 1.2%
-except Metal5's capacitance, which read 5.06% low against the 5% limit.
-The top's value was fitted on run 11, and the fits of runs 17, 19 and 21
-give 0.1834, 0.1912 and 0.1932 fF/um. The next build of the top takes their mean, 0.1893 fF/um
-(Closure Report, section 1.3). A later block fits its own values on its
+On run 24 these values held every layer of the partition within 1.1% of
+the extraction, and every layer of the top within 2.5%. The top's Metal5
+capacitance was fitted on run 11 (0.1835 fF/um) and read 5.06% low on run
+21; the fits of runs 17, 19 and 21 give 0.1834, 0.1912 and 0.1932 fF/um,
+and the top now takes their mean, 0.1893 fF/um. The fit on run 24 is
+0.1941 fF/um, against which the value reads 2.46% low, so the fit has risen with each layout
+for a cause not traced (Closure Report, section 1.3). A later block fits its own values on its
 first routed run, as above, and refits them when its routing changes.
 
 5 Changes Against the Stock Platform
