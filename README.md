@@ -13,81 +13,74 @@ host link.
 
 ![Routed top level](runs/fsc_top_final.png)
 
-The picture is the routed top of run 21 (`runs/index.rst`): the four
-partitions along the west side, the top's logic column, and the SRAM pairs
-against the east edge with their channels.
+The picture is the routed top of runs 23 and 24 (`runs/index.rst`): the
+four partitions along the west side, the top's logic column, and the SRAM
+pairs against the east edge with their channels.
 
-## Release 1.0
+## Release 1.1: signed off
 
-Release 1.0 is commit 7324049. Its figures come from run 21,
-`make release` with 12 threads in a clean clone of main with an empty
-build folder (`runs/18_release.rst`). The run started at commit 6ae4a08.
-Commit 7324049, which only adds the top's record, was pulled into the clone
-before the first sign-off began, so both sign-offs, the release bars and
-the views are of commit 7324049. `make release` runs `make signoff`, then
-`signoff run --release` on both levels on its build, then `make handoff`.
-Main after commit 7324049 differs from the release in documents, run
-records, the pending list, one comment of `flow/fsc_top/eco.tcl`, and one
-procedure that places an antenna diode, which the routing stage and the
-ECO now share from `flow/fsc_top/route_common.tcl` with the same commands.
-These change the content hashes of the top's routing stages, so a build of
-main runs them again from the global route.
+Release 1.1 is commit 9f92af8. Its figures come from run 24, `make
+release` with 12 threads in a clean clone of main with an empty build
+folder and an empty home folder (`runs/23_closure.rst`). The run started
+at commit 62adbbb. Commit 4eb49b9 (the ECO's buffer for far loads of scan
+flops that drive SRAM inputs) was pulled into the clone during the top's
+detailed route, before the ECO began, and commit 9f92af8, which only adds
+the top's record of run 23, about a minute after the top's sign-off had
+started; that sign-off compared against it and passed. Main after commit
+9f92af8 differs from the release in documents, run records, the layout
+picture and the pending list.
 
-The design is not signed off. Both levels give SIGNOFF PASS, but two of
-the project's own checks fail at the top: placement closes at +0.79 ns
-against its 0.87 ns stage margin, after three attempts, and the flow's
-Metal5 capacitance reads 5.06% under the extraction, against a limit of 5%.
-Every other target that sign-off and the own checks judge is met on one
-layout.
+The design is signed off: in run 24 one `make signoff` gave SIGNOFF PASS
+at both levels, `record` included, and every own check of both levels
+passed, so it exited 0.
 
-- `fsc_antenna`: SIGNOFF PASS inside `make signoff` (29 checks, `record`
-  included) and under `--release`.
-- `fsc_top`: SIGNOFF PASS inside `make signoff` (30 checks, `record`
-  included, reproducing the record of run 20) and under `--release`.
-  Setup and hold are met in both modes at every corner, and DRC, LVS,
-  routing, antennas, parasitics, the grid and IR drop, clocks,
-  equivalence, the bench, gate-level simulation, coverage and mutants
-  pass.
-- Own checks of both levels: flat setup, hold, skew and insertion delay,
-  the scan flush of every chain, the four-state reset simulation, the
-  partition's utilization, the partition's wire correlation and stage
-  margins pass. At the top, one of six margin checks (placement) and one
-  of 15 correlation checks (Metal5 capacitance) fail, so `make signoff`
-  and `make release` exit 1.
-- Hand-off: `make handoff` built 32 files with their manifest,
-  and the read-back passed all 83 items (Integration Notes,
+- `fsc_antenna`: SIGNOFF PASS (29 checks, `record` included).
+- `fsc_top`: SIGNOFF PASS (30 checks, `record` included, reproducing the
+  record of run 23 exactly). Setup and hold are met in both modes at
+  every corner, and DRC, LVS, routing, antennas, parasitics, the grid and
+  IR drop, clocks, equivalence, the bench, gate-level simulation,
+  coverage and mutants pass.
+- Own checks of both levels, all passing: flat setup, hold, skew and
+  insertion delay, the scan flush of every chain, the four-state reset
+  simulation, the partition's utilization, the wire correlation of every
+  layer and the six stage margins with their losses.
+- The parent `make release` of run 24 was ended during the top's
+  placement by a `pkill -f` aimed at run 23's partition sign-off, whose
+  pattern also matched the shell of the `release` recipe; its `make
+  signoff` ran on to the end. The release
+  bars of both levels and `make handoff` then ran on the same build by
+  hand, with the commands of the `release` target: SIGNOFF PASS at both
+  levels under `--release`, and `make handoff` wrote 32 files with their
+  manifest, whose read-back passed all 83 items (Integration Notes,
   section 9).
-- Open, in `signoff/pending`: `stage_margins`, the top's placement at
-  +0.79 ns (margin 0.87 ns), and `rc_correlation`, the top's Metal5
-  capacitance at -5.06% (limit 5%), whose value was fitted on run 11 and
-  is left unchanged in this release because a new value changes every
-  stage of the top (Closure Report, section 1.3).
+- `signoff/pending` is empty.
 
-| Target | Specification | Measured (run 21, commit 7324049) | Source |
+| Target | Specification | Measured (run 24, commit 9f92af8) | Source |
 |---|---|---|---|
-| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.671 ns; top +0.332 ns (func), +6.69 ns (shift); flat +0.332 ns | sign-off, own flat timing |
-| Hold (slow and fast) | >= 0 | partition +0.073 ns; top +0.032 ns (fast); flat +0.032 ns (fast), +0.118 ns (slow) | sign-off, own flat timing |
-| Skew over flops, both levels | 0.7 ns | 0.494 ns slow, 0.310 ns fast (flat) | own flat timing |
-| Insertion delay to flops and SRAMs | 5.1 ns | 2.98 ns slow at most (flat) | own flat timing |
-| Static IR drop | 2% top, 1% partition | top 0.28%, partition 0.050% | sign-off |
+| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.671 ns; top +0.382 ns (func), +6.662 ns (shift); flat +0.382 ns | sign-off, own flat timing |
+| Hold (slow and fast) | >= 0 | partition +0.073 ns; top +0.050 ns (fast); flat +0.050 ns (fast), +0.118 ns (slow) | sign-off, own flat timing |
+| Skew over flops, both levels | 0.7 ns | 0.627 ns slow, 0.401 ns fast (flat) | own flat timing |
+| Insertion delay to flops and SRAMs | 5.1 ns | 3.155 ns slow at most (flat) | own flat timing |
+| Static IR drop | 2% top, 1% partition | top 0.27%, partition 0.050% | sign-off |
 | Throughput | 100% | 100% | bench `test=workload` |
 | Pin-to-sum latency | at most 14 + D cycles | 12 cycles at D = 0 | bench `test=workload` |
 | Estimation iteration | at most 10,240 cycles | 8,004 cycles | bench `test=workload` |
-| Placed cells | about 77,000 (15,000 a partition, top corrected to about 39,400) | 103,330: 16,049 a partition, 39,134 in the top; top synthesis 37,753 | sign-off |
+| Placed cells | about 77,000 (15,000 a partition, top corrected to about 39,400) | 103,384: 16,049 a partition, 39,188 in the top; top synthesis 37,753 | sign-off |
 | Partition utilization | 52% | 51.4% | own utilization check, sign-off |
 | Die outline (goal) | top 5,916,800 um2, partition 827,820 um2 | 3,440 x 1,720 um and 2,190 x 378 um | sign-off `goals` |
-| Per-layer wire R and C | within 5% of OpenRCX | partition within 1.1% on every layer; top within 1.2% on every layer but Metal5 C, -5.06% (open); estimated wire capacitance -0.57% and +0.47% | own correlation check |
-| Post-route WNS from estimates | within 0.15 ns of extracted | partition 0.000 ns; top 0.113 ns | own correlation check |
-| Stage margins (setup at slow) | placement 0.87, tree 0.44, global route 0.26 ns | partition +1.07, +1.66, +1.67 ns, losses inside their margins; top +0.79 (open), +0.66, +0.26 ns, losses 0.33 and -0.07 ns | own margin check |
+| Per-layer wire R and C | within 5% of OpenRCX | partition within 1.1% on every layer; top within 2.5% on every layer; estimated wire capacitance -0.57% and +1.11% | own correlation check |
+| Post-route WNS from estimates | within 0.15 ns of extracted | partition 0.000 ns; top 0.073 ns | own correlation check |
+| Stage margins (setup at slow) | placement 0.87, tree 0.44, global route 0.26 ns | partition +1.07, +1.66, +1.67 ns; top +0.89, +0.66, +0.32 ns; every loss inside its margin (top 0.508, 0.278, -0.062 ns) | own margin check |
 | Coverage | 90% lines and branches | top 96.6% / 95.4% | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | sign-off |
 | Power (estimate) | none stated | top 160.7 mW with each partition's 26.9 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
 
-Closed in this release: the top's clock-tree and global-route margins
-(missed in run 17), the reproduction of both records by a run from an
-empty build, the reset check on main's RTL, three faults of the top's ECO
-that run 19 showed (design review, findings C-8 to C-10), and better
-tests for the partition's four surviving mutants.
+Closed in this release: the top's placement margin (+0.89 ns against
+0.87 ns, by a second repair on the legalized placement), the top's Metal5
+capacitance (-2.46% against 5%, by the mean of three fits), hold at the
+top's last global route (+0.08 ns, was -0.39 ns; design review, finding
+C-11), and an SRAM input whose scan-flop driver had no drive-4 cell
+(`runs/23_closure.rst`, section 1.3).
 
 `TAPS` is 4. A first Yosys synthesis of the partition counted 8,507, 12,903
 and 14,425 cells at 2, 4 and 6 taps; at 4 taps the placed partition holds
@@ -96,34 +89,29 @@ cells were an estimate; the Specification, section 5, gives its measured
 synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
 
 Weaknesses known and not closed:
-- The top's placement closes at +0.79 ns against its 0.87 ns margin, on
-  the complex multiplier's Booth rows (`k1_high[25]`), where repair by
-  sizing and pin swaps stops (RSZ-0062). Three changes (repair to the
-  margin, the engine's registered twiddle lookup, carry-save rows and
-  bank-side sums, and the output register's enable) moved it from
-  +0.12 ns; run 17's layout of the earlier engine text closed at +0.86 ns.
-  A trial with a second repair on the legalized placement reached
-  +0.89 ns, but its global route then read +0.08 ns (run 22), so it was
-  not landed.
-- The global-route stage meets its margin (+0.26 ns), but pins over the
-  flow's slew and load limits remain after its last route, up to 2.2 ns of
-  slew on the Booth rows (finding C-4). A repair after that route stopped
-  the stage (EST-0104) and was taken out; the ECO repairs them on
-  extracted parasitics.
-- The ECO routes every signal net again from its guides. On run 20 the
-  router's own count was 0 after the antenna rounds while `check_drc`
-  found four TopMetal1 spacing markers; the ECO now checks and routes such
-  nets again (finding C-10).
+- The flat skew is 0.627 ns at the slow corner against its 0.7 ns limit
+  (run 21: 0.494 ns). The ECO could not move 36 top flops behind the
+  engine's accumulator and cross-word leaves, at up to 3.04 ns, to an
+  earlier leaf within its reach.
+- The top's Metal5 fit keeps rising with the layer's length (0.1834 to
+  0.1941 fF/um from run 17 to run 24) for a cause not traced; the mean
+  value holds every fit so far within 3.2%.
+- Pins over the flow's slew and load limits remain after the global
+  route's last repair, up to 2.26 ns of slew on the Booth rows (finding
+  C-4); the ECO repairs them on extracted parasitics.
+- The global-route stage's overflow check reads the router's congestion
+  report, which the router writes only when a route ends over capacity,
+  so a missing report counts as no overflow. The incremental route at
+  the stage's end writes none, and a crowded result there shows only in
+  the detailed route (run 23's first attempts).
+- The ECO routes every signal net again from its guides, and checks the
+  result with `check_drc` (finding C-10).
 - The routing stage places its partition boundary diodes before its own
   repair, and the ECO adds diodes beside the gates that repair put on
-  partition outputs later (finding C-8). Placing them after the stage's
-  repair would mend this where it arises; it changes the routed layout
-  and has not been run.
+  partition outputs later (finding C-8).
 - Stage stamps hash each input's path as well as its content, so a
   checkout at another path rebuilds every stage. Own checks or a hand-off
   run from a second clone that shares a build rebuild the partition there.
-- The top's Metal5 capacitance value is 5.06% under the extraction of
-  run 21 (Closure Report, section 1.3).
 - Mutants that survive: three at the top and four in the partition. Two of
   the top's are caught by checks in the unit benches (the top bench may not
   reach inside the design); the third (the estimator's write data while no
@@ -134,6 +122,8 @@ Weaknesses known and not closed:
   (`reset_at_snap_done`, `idle_register_bus`) fail on each mutated copy
   and pass on the design. Sign-off's own count still lists them, since it
   runs the top bench.
+
+Release 1.0 (commit 7324049, run 21) is described in `runs/18_release.rst`.
 
 ## RTL freeze
 
@@ -184,7 +174,7 @@ placement with its gate, the top's synthesis, `signoff run --early` at both
 levels and the floorplan check. `.ci/run` installs what it needs and calls
 it. `make signoff` rebuilds both levels and runs the full sign-off and the
 own checks of both levels, outside CI; at 12 threads it took about
-100 minutes from an empty build on a shared machine (run 21), and it writes each step's
+93 minutes from an empty build on a shared machine (run 24), and it writes each step's
 wall time to `build/wall_times.txt`. `make handoff` then builds the
 hand-off views of both levels with a manifest and reads each one back
 (Integration Notes, section 9). `make release` runs `make signoff`, the
