@@ -100,10 +100,12 @@ Weaknesses known and not closed:
   route's last repair, up to 2.26 ns of slew on the Booth rows (finding
   C-4); the ECO repairs them on extracted parasitics.
 - The global-route stage's overflow check reads the router's congestion
-  report, which the router writes only when a route ends over capacity,
-  so a missing report counts as no overflow. The incremental route at
-  the stage's end writes none, and a crowded result there shows only in
-  the detailed route (run 23's first attempts).
+  report and counts a missing report as no overflow. In runs 23 and 24
+  the router wrote a report only for the placement's trial route, which
+  ended with overflow. The stage's first route also logs a total of 0 in
+  its final table, but its route after repair and its incremental route
+  log no figure of their own, so crowding there shows only in the
+  detailed route (run 23's first attempts).
 - The ECO routes every signal net again from its guides, and checks the
   result with `check_drc` (finding C-10).
 - The routing stage places its partition boundary diodes before its own
