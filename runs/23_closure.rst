@@ -36,7 +36,8 @@ changes, the legalization's nets followed by ``global_route
 -end_incremental``, and the antenna repair rerouted its own. On the tree
 databases of run 21 and trials 22a and 22b, run with 4 threads from a
 scratch copy, the stage then ended at +0.26 ns setup and +0.08 ns hold in
-each case, with no pin over the flow's slew limit.
+each case, with no pin over the flow's slew limit (40 to 42 pins over its
+load or fanout limits, all on clock nets but one or two).
 
 Run 23's placement, tree and global route gave +0.89, +0.66 and +0.26 ns.
 The detailed route then stalled. Iterations are counted from 0 as the
@@ -56,9 +57,9 @@ column north-south. The run was stopped, and commit 79a2f5b made the
 antenna repair place diodes only (252 diodes and 5 more). The second
 attempt still had 350 nets with TopMetal1 guides and stood at 607 markers
 after its sixth iteration, 456 of 626 on TopMetal1 at the fifth, so it
-was stopped too. So the
-crowding came mostly from the nets that repair had routed one at a time,
-which the router's negotiation had never spread.
+was stopped too. The crowding therefore most likely came from the nets
+that repair had routed one at a time, which the router's negotiation had
+never spread; the third attempt supports this (section 1.2).
 
 1.2 Third attempt: a full route, then a small repair
 ----------------------------------------------------
@@ -83,7 +84,8 @@ round.
 ----------------------------------------------
 
 A first ``--record`` sign-off of the top (the partition's sign-off of the
-same build had been stopped with ``make``) failed two checks::
+same build had been stopped with ``make``) failed two checks, and was
+stopped during its DRC step, before its record was written::
 
     FAIL  electrical   15 of 19 items passed, 72 s
             fail slew/func/slow_1p08V_125C: 1 pins over; worst u_engine.u_work1.u_macro/B_DIN[11]
