@@ -228,3 +228,25 @@ Own checks                         571 s      535 s
 In run 23, the third attempt's top flow from the global route to the GDS
 took 2,003 s, the second ECO and finish 1,263 s beside the partition's
 sign-off (724 s), and the ``--record`` sign-off of the top 1,015 s.
+
+5 Tidy-up After Run 24
+======================
+
+After run 24, the top's last global-route repair and ``repair_stage`` were
+given one procedure for their setup-then-hold repair
+(``repair_setup_hold`` in ``flow/fsc_top/repair.tcl``), in place of the
+second copy that commit 62adbbb had written into ``route.tcl``, and the
+ECO's SRAM driver step collects its far loads in one pass over the net.
+These change the content hashes of the top's stages from the clock tree
+on. From a scratch copy of run 24's build, with 12 threads:
+
+- the clock-tree stage on run 24's placement and the global-route stage
+  after it wrote databases with the same MD5 sums as run 24's
+  (``17fa052f4a5d...`` and ``4a82386a86e9...``);
+- the ECO on run 24's detailed route wrote a database whose Verilog and
+  DEF, written out by OpenROAD, equal those of run 24's ECO database,
+  with the same counts (18 far-sink clock buffers, 77 drivers made drive
+  4 and 4 far load groups buffered, 83 diodes, 252 cells touched).
+
+The detailed route, finish and GDS were not run again: their scripts did
+not change, and their inputs are the databases above.

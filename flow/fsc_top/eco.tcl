@@ -212,31 +212,28 @@ proc strengthen_sram_drivers {reach} {
             set cell [$driver getInst]
             if {![regexp {^(sg13g2_\w+)_([12])$} [[$cell getMaster] getName] -> family drive]} continue
             lassign [$driver getAvgXY] found driver_x driver_y
-            set far 0
+            set far_loads {}
             foreach load [$net getITerms] {
                 if {![$load isInputSignal]} continue
                 lassign [$load getAvgXY] found x y
                 if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
-                    set far 1
+                    lappend far_loads $load
                 }
             }
-            if {!$far} continue
+            if {[llength $far_loads] == 0} continue
             if {[get_lib_cells -quiet */${family}_4] ne ""} {
                 replace_cell [$cell getName] ${family}_4
                 incr resized
                 continue
             }
             set far_pins {}
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} continue
-                lassign [$load getAvgXY] found x y
-                if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
-                    set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-                    if {[llength $pin] != 1} {
-                        utl::error FLW 193 "no timing pin for [[$load getInst] getName]/[[$load getMTerm] getName]"
-                    }
-                    lappend far_pins $pin
+            foreach load $far_loads {
+                set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                set pin [get_pins $name]
+                if {[llength $pin] != 1} {
+                    utl::error FLW 193 "no timing pin for $name"
                 }
+                lappend far_pins $pin
             }
             insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far_pins \
                 -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \

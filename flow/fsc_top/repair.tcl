@@ -117,8 +117,13 @@ proc bypass_hold_cells_on_gating_paths {} {
 # are lifted from the don't-use list for hold repair only.
 proc repair_stage {setup_margin hold_margin} {
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    repair_setup_hold $setup_margin $hold_margin \
         -sequence "unbuffer,sizeup,swap,buffer" -max_buffer_percent 5
+}
+
+# Setup, then hold, as in repair_stage; setup_args choose repair's moves.
+proc repair_setup_hold {setup_margin hold_margin args} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$args
     utl::info FLW 152 "[upsize_gating_paths] cells upsized on clock gate enable paths"
 
     unset_case_analysis [get_ports {scan_en scan_mode}]

@@ -171,17 +171,7 @@ if {$step eq "global"} {
     # swaps and hold by delay cells, which add no long net, and only the
     # nets that this repair and the legalization touch are routed again.
     global_route -start_incremental -allow_congestion
-    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 \
-        -sequence "sizeup,swap"
-    utl::info FLW 152 "[upsize_gating_paths] cells upsized on clock gate enable paths"
-    unset_case_analysis [get_ports {scan_en scan_mode}]
-    unset_dont_use $::env(HOLD_BUF_CELLS)
-    repair_timing -hold -hold_margin 0.08
-    mend_hold 0.08
-    set_dont_use $::env(DONT_USE_CELLS)
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports scan_mode]
-    bypass_hold_cells_on_gating_paths
+    repair_setup_hold $::env(GRT_SETUP_MARGIN) 0.08 -sequence "sizeup,swap"
     detailed_placement
     file delete -force $reports/6_1_grt_congestion_last.rpt
     global_route -end_incremental -allow_congestion \

@@ -28,7 +28,13 @@ detailed route, before the ECO began, and commit 9f92af8, which only adds
 the top's record of run 23, about a minute after the top's sign-off had
 started; that sign-off compared against it and passed. Main after commit
 9f92af8 differs from the release in documents, run records, the layout
-picture and the pending list.
+picture, the pending list, and one tidy-up of the top's repair and ECO
+scripts (the setup-and-hold repair in one procedure, one pass over an SRAM
+driver's loads). The tidy-up changes the content hashes of the top's
+stages from the clock tree on, so a build of main runs them again; run
+on run 24's databases with 12 threads, it gave the same tree and
+global-route databases, byte for byte, and an ECO database whose
+netlist and DEF equal run 24's (`runs/23_closure.rst`, section 5).
 
 The design is signed off: in run 24 one `make signoff` gave SIGNOFF PASS
 at both levels, `record` included, and every own check of both levels
@@ -108,6 +114,12 @@ Weaknesses known and not closed:
   detailed route (run 23's first attempts).
 - The ECO routes every signal net again from its guides, and checks the
   result with `check_drc` (finding C-10).
+- The ECO buffers the far loads of scan flops that drive SRAM inputs
+  (four in run 24), after the scan chains have been stitched and routed.
+  The chain's hop from a flop beside `u_work1` to one 228 um away is
+  where the slew arose; stitching that keeps SRAM input drivers' chain
+  neighbours near them would mend it at its cause, and has not been
+  tried.
 - The routing stage places its partition boundary diodes before its own
   repair, and the ECO adds diodes beside the gates that repair put on
   partition outputs later (finding C-8).
