@@ -248,5 +248,5 @@ on. From a scratch copy of run 24's build, with 12 threads:
   with the same counts (18 far-sink clock buffers, 77 drivers made drive
   4 and 4 far load groups buffered, 83 diodes, 252 cells touched).
 
-The detailed route, finish and GDS were not run again: their scripts did
+The detailed route, finish and GDS were not run again: their commands did
 not change, and their inputs are the databases above.
