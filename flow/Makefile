@@ -141,16 +141,20 @@ ANT_VIEWS  := $(ANT)/views
 ANT_VIEWER := $(ROOT)/flow/fsc_antenna/views.tcl
 ANT_UNDRIVEN := $(ROOT)/flow/fsc_antenna/undriven_sdc.tcl
 
-$(ANT_VIEWS)/fsc_antenna.lef: $(ANT)/6_final.odb $(ANT_VIEWER) $(ANT_UNDRIVEN)
+$(ANT)/views.hash: $(ANT)/6_final.odb FORCE
+	@$(STAMP) $@ $< $(ANT_VIEWER) $(ANT_UNDRIVEN) $(ANT_STAGE)
+
+$(ANT_VIEWS)/fsc_antenna.lef: $(ANT)/views.hash
 	$(ANT_RUN) RUN_SCRIPT=$(ANT_VIEWER) RUN_LOG_NAME_STEM=7_views_lef VIEW=lef
 
-$(ANT_VIEWS)/fsc_antenna_%.lib: $(ANT)/6_final.odb $(ANT_VIEWER) $(ANT_UNDRIVEN) $(ANT_SDC)
+$(ANT_VIEWS)/fsc_antenna_%.lib: $(ANT)/views.hash
 	$(ANT_RUN) RUN_SCRIPT=$(ANT_VIEWER) RUN_LOG_NAME_STEM=7_views_$* VIEW=$*
 
-# The flops' clock arrivals behind the clock pin, which the top's ECO
-# balances against its own flops
-$(ANT_VIEWS)/fsc_antenna_clock.txt: $(ANT)/6_final.odb $(ROOT)/flow/fsc_antenna/clock_profile.tcl \
-                                    $(ANT_UNDRIVEN) $(ANT_SDC)
+# The flops' clock arrivals behind the clock pin
+$(ANT)/clock_profile.hash: $(ANT)/6_final.odb FORCE
+	@$(STAMP) $@ $< $(ROOT)/flow/fsc_antenna/clock_profile.tcl $(ANT_UNDRIVEN) $(ANT_STAGE)
+
+$(ANT_VIEWS)/fsc_antenna_clock.txt: $(ANT)/clock_profile.hash
 	$(ANT_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_antenna/clock_profile.tcl RUN_LOG_NAME_STEM=7_clock_profile \
 	    PROFILE_FILE=$@
 
@@ -275,9 +279,9 @@ $(TOP)/6_final.odb: $(TOP)/final.hash
 # leaves the partition's cell empty. merge_partition.py then puts in the
 # partition's own GDS, sharing the cells that both layouts hold.
 $(TOP)/partition_gds.hash: FORCE
-	@$(STAMP) $@ $(ANT)/6_final.gds
+	@$(STAMP) $@ $(ANT)/6_final.gds $(ROOT)/flow/fsc_top/merge_partition.py
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/partition_gds.hash $(ROOT)/flow/fsc_top/merge_partition.py
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/partition_gds.hash
 	rm -f $(TOP)/6_1_merged.gds
 	lefs="$$($(TOP_MAKE) print-ADDITIONAL_LEFS | sed -n 's/^ADDITIONAL_LEFS: //p')"; \
 	empty="$$($(TOP_MAKE) print-GDS_ALLOW_EMPTY | sed -n -e 's/\\d/[0-9]/g' -e 's/^GDS_ALLOW_EMPTY: //p')"; \
