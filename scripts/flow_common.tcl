@@ -188,6 +188,64 @@ proc check_supplies {} {
 }
 
 # ============================================================================
+# Global route overflow
+# ============================================================================
+# The total overflow of a global route is read from the router's own final
+# congestion table, which it prints for every full and incremental route
+# run with -verbose. A route that prints no table, or a table whose total
+# line can't be read, stops the stage: a missing figure is never taken as
+# no overflow. The congestion report file is no such source, because the
+# router writes none after some routes (runs 23 and 24).
+# Shown to fail (FLW-0161, FLW-0162, FLW-0163) by tests/flow/overflow.tcl
+# on the router tables in tests/cases/overflow.
+proc route_overflow {text} {
+    set start [string first "Final congestion report" $text]
+    if {$start < 0} {
+        utl::error FLW 161 "the global route printed no final congestion table"
+    }
+    set total ""
+    foreach line [split [string range $text $start end] \n] {
+        if {[regexp {^Total\s} $line]} {
+            set total $line
+            break
+        }
+    }
+    if {![regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $total -> overflow]} {
+        utl::error FLW 162 "total line of the congestion table not understood: '$total'"
+    }
+    return $overflow
+}
+
+# Runs global_route with args and -verbose, and stops the stage when the
+# route's total overflow is over limit.
+proc global_route_checked {name limit args} {
+    utl::teeStringBegin
+    set failed [catch {global_route {*}$args -verbose} message]
+    set routed [utl::teeStringEnd]
+    if {$failed} {
+        utl::error FLW 160 "global route $name failed: $message"
+    }
+    return [judge_overflow $name $limit $routed]
+}
+
+proc judge_overflow {name limit routed} {
+    set overflow [route_overflow $routed]
+    if {$overflow > $limit} {
+        utl::error FLW 163 "global route $name: overflow $overflow, over $limit"
+    }
+    utl::info FLW 157 "global route $name: overflow $overflow (limit $limit)"
+    return $overflow
+}
+
+# The total overflow of the routes held now, after a step that reroutes
+# nets inside itself (repair_antennas), from an incremental route with no
+# change in between
+proc check_held_routes {name limit} {
+    global_route -start_incremental -allow_congestion
+    global_route_checked $name $limit -end_incremental -allow_congestion
+}
+
+# ============================================================================
 # Tie cells
 # ============================================================================
 # Yosys leaves one tie cell of each kind for the whole design. Its loads are

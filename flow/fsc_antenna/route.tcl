@@ -46,7 +46,7 @@ if {$step eq "global"} {
     # adjustment on each.
     source $::env(FASTROUTE_TCL)
     pin_access
-    global_route -congestion_iterations 50 -verbose \
+    global_route_checked first 0 -congestion_iterations 50 \
         -congestion_report_file $reports/6_1_grt_congestion.rpt
 
     estimate_parasitics -global_routing
@@ -92,7 +92,8 @@ if {$step eq "global"} {
 
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/6_1_grt_congestion_repair.rpt
+    global_route_checked repaired 0 -end_incremental \
+        -congestion_report_file $reports/6_1_grt_congestion_repair.rpt
 
     # ========================================================================
     # Antennas
@@ -101,6 +102,7 @@ if {$step eq "global"} {
     # the detailed route's longer wires.
     set ratio_margin 20
     repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $ratio_margin
+    check_held_routes antennas 0
     check_placement -verbose
     global_connect
     check_antennas -report_file $reports/6_1_grt_antennas.txt

@@ -676,8 +676,7 @@ utl::info FLW 171 "$moved cells new, resized or moved by the edits"
 # +0.07 ns after repair and -0.01 ns after routing again this way (fresh
 # extraction). The version of that commit routed every net globally anew.
 file delete -force $reports/6_3_eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
-check_overflow $reports/6_3_eco_congestion.rpt
+global_route_checked eco 0 -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
 
 set removed 0
 foreach net [$block getNets] {

@@ -140,5 +140,9 @@ set electrical $build_dir/reports/4_place_electrical.txt
 tee -file $electrical          {report_design_area}
 tee -file $electrical -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
-# Congestion estimate from a global route that is not kept.
-global_route -allow_congestion -verbose -congestion_report_file $build_dir/reports/4_place_congestion.rpt
+# Congestion estimate from a global route that is not kept
+# The trial route has the platform's layer settings, not the routing
+# stage's, and no detailed route reads it, so it may overflow a little (8
+# in run 24). Over 20 the routing stage is unlikely to clear it.
+global_route_checked placement_trial 20 -allow_congestion \
+    -congestion_report_file $build_dir/reports/4_place_congestion.rpt

@@ -132,13 +132,11 @@ if {$step eq "global"} {
     # ========================================================================
     # Global route
     # ========================================================================
-    # A few GCells at the SRAM column's west edge can stay one track over
-    # after the router's iterations. The detailed router clears those, so
-    # the stage goes on below overflow_limit and stops above it.
+    # Every route of this stage must end with no overflow, since the
+    # detailed router reads its guides.
     file delete -force $reports/6_1_grt_congestion.rpt
-    global_route -congestion_iterations 50 -verbose -allow_congestion \
+    global_route_checked first 0 -congestion_iterations 50 -allow_congestion \
         -congestion_report_file $reports/6_1_grt_congestion.rpt
-    check_overflow $reports/6_1_grt_congestion.rpt
     estimate_parasitics -global_routing
     report_stage_timing 6_1_grt_before_repair
 
@@ -156,9 +154,8 @@ if {$step eq "global"} {
     repair_stage $::env(GRT_SETUP_MARGIN) 0.08
     detailed_placement
     file delete -force $reports/6_1_grt_congestion_repair.rpt
-    global_route -congestion_iterations 50 -allow_congestion \
+    global_route_checked repaired 0 -congestion_iterations 50 -allow_congestion \
         -congestion_report_file $reports/6_1_grt_congestion_repair.rpt
-    check_overflow $reports/6_1_grt_congestion_repair.rpt
     estimate_parasitics -global_routing
     report_stage_timing 6_1_grt_rerouted
 
@@ -174,9 +171,8 @@ if {$step eq "global"} {
     repair_setup_hold $::env(GRT_SETUP_MARGIN) 0.08 -sequence "sizeup,swap"
     detailed_placement
     file delete -force $reports/6_1_grt_congestion_last.rpt
-    global_route -end_incremental -allow_congestion \
+    global_route_checked last 0 -end_incremental -allow_congestion \
         -congestion_report_file $reports/6_1_grt_congestion_last.rpt
-    check_overflow $reports/6_1_grt_congestion_last.rpt
 
     # ========================================================================
     # Antennas
@@ -188,6 +184,7 @@ if {$step eq "global"} {
     # that crosses the SRAM column north-south (135 jumpers on 105 nets in
     # run 23's first attempt).
     repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 20 -diode_only -allow_congestion
+    check_held_routes antennas 0
     check_placement -verbose
     global_connect
     check_antennas -report_file $reports/6_1_grt_antennas_final.txt

@@ -1,7 +1,6 @@
 # ============================================================================
 # route_common.tcl
-# Layers, overflow check, reports and antenna rounds of the top's routed
-# stages
+# Layers, reports and antenna rounds of the top's routed stages
 # ============================================================================
 
 # Signals on Metal2 to TopMetal1 with the platform's capacity adjustment,
@@ -20,27 +19,6 @@ proc set_route_layers {} {
     set_global_routing_layer_adjustment Metal5 0.15
     set_global_routing_layer_adjustment TopMetal1 0.0
     set_routing_layers -clock Metal4-$::env(MAX_ROUTING_LAYER)
-}
-
-# Total overflow in a congestion report, against overflow_limit
-proc check_overflow {report} {
-    set overflow_limit 20
-    set total 0
-    if {[file exists $report]} {
-        set file [open $report]
-        foreach line [split [read $file] \n] {
-            if {[regexp {overflow:(\d+)} $line -> overflow]} {
-                incr total $overflow
-            } elseif {[regexp {^\s*comment:} $line]} {
-                utl::error FLW 155 "congestion report line not understood: $line"
-            }
-        }
-        close $file
-    }
-    if {$total > $overflow_limit} {
-        utl::error FLW 156 "global route overflow $total, over $overflow_limit"
-    }
-    utl::info FLW 157 "global route overflow $total ([file tail $report])"
 }
 
 # Timing summary of one step, kept in reports/ and in the log
