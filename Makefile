@@ -10,7 +10,7 @@ THREADS ?= 8
 FLOW     = $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF  = signoff run -j $(THREADS)
 
-.PHONY: ci units bench-antenna bench-top flow-ci early floorplan-check signoff release
+.PHONY: ci units bench-antenna bench-top flow-ci early floorplan-check signoff release release-run
 
 # ============================================================================
 # Continuous integration
@@ -27,6 +27,7 @@ units:
 	python3 tests/unit/output/run.py
 	python3 tests/unit/engine/run.py
 	bash tests/reset/run.sh
+	openroad -no_init -exit tests/flow/overflow.tcl
 
 # Testbench, mutants and design checks at both levels
 bench-antenna:
@@ -73,8 +74,17 @@ signoff:
 # ============================================================================
 # make signoff, the release bars of both levels on its build, then the
 # hand-off views. An open item fails the release bars, and the views are
-# still built from the same databases; the target fails at the end.
+# still built from the same databases; the target fails at the end. The
+# whole run is logged to build/logs/release.log.
+#
+# A release is one run at one commit: the clone must be clean when it
+# starts and still clean, at the same commit, when it ends.
 release:
+	@mkdir -p build/logs
+	$(MAKE) --no-print-directory release-run 2>&1 | tee build/logs/release.log
+
+release-run:
+	@scripts/release_guard.sh start build/logs/release_commit.txt
 	status=0; \
 	$(MAKE) --no-print-directory signoff || status=1; \
 	$(WALL) release-fsc_antenna $(SIGNOFF) signoff/fsc_antenna.toml --release \
@@ -83,6 +93,7 @@ release:
 	    --out build/signoff/release-fsc_top || status=1; \
 	$(WALL) handoff $(MAKE) --no-print-directory handoff || status=1; \
 	cat build/wall_times.txt; \
+	scripts/release_guard.sh end build/logs/release_commit.txt || status=1; \
 	exit $$status
 
 include mk/own_checks.mk
