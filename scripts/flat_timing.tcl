@@ -108,6 +108,7 @@ if {$mode eq "func"} {
     set skew_prefix [expr {$level eq "fsc_top" ? "clock" : "fsc_antenna_clock"}]
     lappend planned ${skew_prefix}_skew_$corner      [format %.3f $setting(skew_limit)]
     lappend planned ${skew_prefix}_insertion_$corner [format %.3f $setting(insertion_limit)]
+    lappend planned ${skew_prefix}_latency_$corner   [format %.3f $setting(insertion_limit)]
 }
 
 set out [file join $setting(out) ${level}_${mode}_$corner]
