@@ -181,7 +181,7 @@ handoff-check:
 	@failed=""; \
 	for level in $(HANDOFF_LEVELS); do \
 	    scripts/handoff/read_back.sh $$level $(HANDOFF_DIR) $(HANDOFF_PLATFORM) \
-	        $(HANDOFF_SCRATCH)/read_back $(HANDOFF_THREADS) || failed="$$failed $$level"; \
+	        $(HANDOFF_SCRATCH)/read_back $(HANDOFF_THREADS) $(HANDOFF_ROOT)/ownchecks || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "handoff read-back FAILED:$$failed"; exit 1; fi; \
 	echo "handoff read-back passed"

@@ -3,7 +3,7 @@
 # read_back.sh
 # Read-back of one level's handed-off views
 # ============================================================================
-# read_back.sh LEVEL HANDOFF_DIR PLATFORM_DIR SCRATCH_DIR [THREADS]
+# read_back.sh LEVEL HANDOFF_DIR PLATFORM_DIR SCRATCH_DIR [THREADS [OWNCHECKS_DIR]]
 
 # Shown to fail on bad input, on a copy of run 11's views of fsc_antenna
 # with one file cut to half its size:
@@ -23,13 +23,19 @@
 # With the 100th net's section taken out of fsc_antenna_fast_1p32V_m40C.spef,
 # it prints 'READ fsc_antenna spef_fast_unannotated 1 FAIL' (_26237_/Y), and
 # make handoff-check exits 2, as it does on a folder without the top's views.
+# Its part=clock corner=slow session, given run 24's fsc_top_slow.lib with
+# the derated latency (3.09618 ns) as the max_clock_tree_path rise value,
+# prints 'READ fsc_top clock_latency_slow 3.096:2.949 FAIL', and given run
+# 24's own flat-func-slow.log, which has no clock_latency_slow line,
+# 'READ fsc_top clock_latency_slow 2.949:none FAIL'. Both exit 1.
 set -uo pipefail
 
-level=${1:?usage: read_back.sh LEVEL HANDOFF_DIR PLATFORM_DIR SCRATCH_DIR [THREADS]}
-handoff=${2:?usage: read_back.sh LEVEL HANDOFF_DIR PLATFORM_DIR SCRATCH_DIR [THREADS]}
-platform=${3:?usage: read_back.sh LEVEL HANDOFF_DIR PLATFORM_DIR SCRATCH_DIR [THREADS]}
-scratch=${4:?usage: read_back.sh LEVEL HANDOFF_DIR PLATFORM_DIR SCRATCH_DIR [THREADS]}
+level=${1:?usage: read_back.sh LEVEL HANDOFF_DIR PLATFORM_DIR SCRATCH_DIR [THREADS [OWNCHECKS_DIR]]}
+handoff=${2:?usage: read_back.sh LEVEL HANDOFF_DIR PLATFORM_DIR SCRATCH_DIR [THREADS [OWNCHECKS_DIR]]}
+platform=${3:?usage: read_back.sh LEVEL HANDOFF_DIR PLATFORM_DIR SCRATCH_DIR [THREADS [OWNCHECKS_DIR]]}
+scratch=${4:?usage: read_back.sh LEVEL HANDOFF_DIR PLATFORM_DIR SCRATCH_DIR [THREADS [OWNCHECKS_DIR]]}
 export READ_BACK_THREADS=${5:-4}
+ownchecks=${6:-$(dirname "$handoff")/ownchecks}
 here=$(dirname "$0")
 views=$handoff/$level
 mkdir -p "$scratch"
@@ -44,6 +50,16 @@ for part in abstract netlist power; do
         scratch="$scratch" > "$log" 2>&1 || failed="$failed $part"
     grep -E '^(READ|  )' "$log"
 done
+
+# The top's clock latency at the corners of the flat check
+if [ "$level" = fsc_top ]; then
+    for corner in slow fast; do
+        log=$scratch/$level-clock-$corner.log
+        "$here/read_back.tcl" level="$level" part=clock corner=$corner handoff="$handoff" platform="$platform" \
+            scratch="$scratch" ownchecks="$ownchecks" > "$log" 2>&1 || failed="$failed clock_$corner"
+        grep -E '^(READ|  )' "$log"
+    done
+fi
 
 # The same design with and without its supply pins
 plain=$(sed -n "s/^READ $level instances \([0-9]*\) PASS$/\1/p" "$scratch/$level-netlist.log")

@@ -22,6 +22,8 @@ set setting(part)     abstract
 set setting(handoff)  build/handoff
 set setting(platform) build/platform/ihp-sg13g2
 set setting(scratch)  build/handoff-work/read_back
+set setting(ownchecks) build/ownchecks
+set setting(corner)   slow
 
 set arguments [expr {[info exists ::env(READ_BACK_ARGS)] ? $::env(READ_BACK_ARGS) : ""}]
 foreach argument $arguments {
@@ -48,8 +50,8 @@ array set level_supply {
     fsc_antenna TopMetal1
     fsc_top     TopMetal2
 }
-if {![info exists level_srams($level)] || $setting(part) ni {abstract netlist power}} {
-    puts "ERROR: level must be fsc_antenna or fsc_top, part abstract, netlist or power"
+if {![info exists level_srams($level)] || $setting(part) ni {abstract netlist power clock}} {
+    puts "ERROR: level must be fsc_antenna or fsc_top, part abstract, netlist, power or clock"
     exit 2
 }
 
@@ -376,5 +378,49 @@ if {$setting(part) eq "power"} {
         result power_port_$name [llength $port] [expr {[llength $port] == 1}]
     }
     result power_instances [llength [[ord::get_db_block] getInsts]] 1
+    finish
+}
+
+# ============================================================================
+# Clock latency of one corner
+# ============================================================================
+# The view's core_clk latency, as a chip's timing run reads it, against the
+# flat check's nominal figure of the same corner. OpenSTA takes a block's
+# clock tree arcs from the Liberty cell it linked, whatever the scene, so
+# each corner runs in a session of its own.
+if {$setting(part) eq "clock"} {
+    set corner $setting(corner)
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $views/$level.lef
+    read_liberty $views/${level}_$corner.lib
+    file mkdir $setting(scratch)
+    set wrapper $setting(scratch)/${level}_clock.v
+    set file [open $wrapper w]
+    puts $file "module handoff_clock ();\n  $level block ();\nendmodule"
+    close $file
+    read_verilog $wrapper
+    link_design handoff_clock
+
+    create_clock -name core_clk -period 8.70 [get_pins block/core_clk]
+    set_propagated_clock [all_clocks]
+    sta::redirect_string_begin
+    report_clock_latency -clocks core_clk -include_internal_latency -digits 4
+    set report [sta::redirect_string_end]
+    set view none
+    regexp {rise -> rise\n.*?\n\s*-?[0-9.]+\s+(-?[0-9.]+) latency\n} $report -> view
+
+    set flat none
+    set log $setting(ownchecks)/flat-func-$corner.log
+    if {[file readable $log]} {
+        set file [open $log]
+        regexp -line "^CHECK clock_latency_$corner +(\[0-9.\]+) " [read $file] -> flat
+        close $file
+    }
+    set alike [expr {[string is double -strict $view] && [string is double -strict $flat]
+                     && abs($view - $flat) <= 0.02}]
+    if {[string is double -strict $view]} {
+        set view [format %.3f $view]
+    }
+    result clock_latency_$corner $view:$flat $alike
     finish
 }
