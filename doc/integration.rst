@@ -92,11 +92,17 @@ to meet the macros' hold times, and must not be rebalanced.
 
 The flat timing check of run 24, over both levels on sign-off's netlists and
 extracted parasitics, measured the figures below at the ``core_clk`` pin.
+The insertion delay is the late arrival, with the SDC's derate of 1.05 and
+its ``sg13g2_buf_4`` driving the pin, and it is the figure held to the
+limit. The nominal latency is the arrival of the same rising edge without
+derate and from an ideal edge at the pin. The latest sink is a top flop in
+both (``u_engine.acc_a_rdata[63]`` at the slow corner).
 
 =====================================  ============  ============  ======
 Figure                                 Slow corner   Fast corner   Limit
 =====================================  ============  ============  ======
 insertion delay to any flop or SRAM    3.155 ns      1.549 ns      5.1 ns
+nominal latency to any flop or SRAM    2.949 ns      1.456 ns
 skew over the flops of both levels     0.627 ns      0.401 ns      0.7 ns
 =====================================  ============  ============  ======
 
@@ -115,9 +121,28 @@ Clock pin     Slow, min / max (ns)      Typical, min / max (ns)   Fast, min / ma
               0.987, 0.969              0.647, 0.637              0.453, 0.445
 ============  ========================  ========================  ========================
 
-The view's largest ``core_clk`` latency at the slow corner is 0.12 ns below
-the flat check's insertion delay (run 21: 0.20 ns). Until the difference is explained, the
-flat figure is the one to balance the chip's tree to (section 11).
+The view's arcs are nominal latencies from an ideal edge at the pin, so the
+rise value of ``max_clock_tree_path`` equals the flat check's nominal
+latency at both corners. The hand-off read-back fails when the two differ
+by more than 0.02 ns. The fall values are the latencies of the falling
+edge, which clocks no register in the block. The flat insertion delay lies
+0.206 ns above the view's rise value at the slow corner, as listed below.
+
+=====================================================  ===========
+Step on the latest flop's arrival at the slow corner   Arrival
+=====================================================  ===========
+view, ``max_clock_tree_path`` rise                     2.949 ns
+with ``sg13g2_buf_4`` driving the pin                  3.005 ns
+with the late derate of 1.05 (flat insertion delay)    3.155 ns
+=====================================================  ===========
+
+The driving cell adds 0.027 ns of its own delay up to the trunk's first
+buffer and 0.029 ns within the trunk, because its edge at the pin
+(0.056 ns) is slower than an ideal one. The chip's tree must be balanced to
+the rise value of ``max_clock_tree_path`` at each corner (2.949 ns at the
+slow corner), which is a nominal latency. OpenSTA applies no timing derate
+to these arcs. An edge at the pin as slow as that of ``sg13g2_buf_4``
+lengthens the latency by about 0.03 ns.
 
 4 Port Budgets
 ==============
@@ -318,7 +343,9 @@ path that differed from the commit. ``make handoff`` ends with
 consumes it and repeats no sign-off check. It checks the LEF's pins and
 supply layers, the ports of each Liberty view, the linking of both
 netlists, the annotation of each SPEF, each SDC's reading and the GDS's
-top cell and macros.
+top cell and macros. For the top it also compares the rise value of each
+view's ``core_clk`` latency at the slow and fast corners with the flat
+check's nominal latency (section 3).
 
 10 Known Risks
 ==============
@@ -376,11 +403,6 @@ items below stay open for chip integration.
    * - Item
      - State
      - Recorded in
-   * - Clock latency of the top's Liberty view
-     - The view's largest ``core_clk`` latency lies 0.12 ns below the flat
-       check's insertion delay (section 3), for reasons not yet traced.
-       Balance the chip's tree to the flat figure.
-     - this chapter
    * - Flat skew
      - 0.627 ns at the slow corner against the 0.7 ns limit (run 21:
        0.494 ns): 36 top flops behind the engine's accumulator and
