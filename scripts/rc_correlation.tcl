@@ -343,9 +343,43 @@ if {[catch {
     # extraction's net totals over the same nets (check rc_attribution).
     extract $setting(rules) -max_res 0 -no_merge_via_res
 
-    foreach key {cap res length count} {
+    foreach key {cap res length count ground region_cap region_length} {
         array set $key {}
     }
+
+    # SRAM outlines and the box around them, for the notes by region
+    set sram_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $level_srams($level)} {
+            set box [$inst getBBox]
+            lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set column_box {0 0 -1 -1}
+    if {[llength $sram_boxes]} {
+        set column_box [list \
+            [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 0}]] \
+            [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 1}]] \
+            [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 2}]] \
+            [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 3}]]]
+    }
+    proc inside {box x y} {
+        lassign $box x0 y0 x1 y1
+        return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+    }
+    proc region {x y} {
+        global sram_boxes column_box
+        if {![inside $column_box $x $y]} {
+            return other
+        }
+        foreach box $sram_boxes {
+            if {[inside $box $x $y]} {
+                return sram
+            }
+        }
+        return channel
+    }
+
     proc add {array key value} {
         upvar #0 $array sums
         if {![info exists sums($key)]} {
@@ -376,6 +410,10 @@ if {[catch {
             add cap    $key [expr {$cap_scale * [$segment getCapacitance 0 1.0]}]
             add res    $key [$segment getResistance]
             add length $key [expr {double($long - $short) / $dbu}]
+            add ground $key [expr {$cap_scale * [$segment getCapacitance 0 0.0]}]
+            set where [region [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+            add region_cap    $key,$where [expr {$cap_scale * [$segment getCapacitance 0 1.0]}]
+            add region_length $key,$where [expr {double($long - $short) / $dbu}]
         }
     }
 
@@ -484,6 +522,24 @@ if {[catch {
         puts [format "INFO clock wire: set_wire_rc -clock %.4f fF/um %.4f ohm/um, extracted %.4f fF/um %.4f ohm/um over %.0f um" \
             $flow_cap(clock) $flow_res(clock) [expr {$clock_cap / $clock_length}] \
             [expr {$clock_res / $clock_length}] $clock_length]
+    }
+
+    # Signal wire per layer and region
+    # Coupling to the wires on the next tracks is over half of the top's
+    # Metal5 value, so crowding between the SRAMs moves its fit.
+    foreach layer $layers {
+        set key SIGNAL,$layer
+        if {![info exists length($key)] || $length($key) <= 0.0} continue
+        set text [format "INFO signal %-9s %8.0f um routed, %.4f fF/um, coupling %.4f fF/um" \
+            $layer $length($key) [expr {$cap($key) / $length($key)}] \
+            [expr {($cap($key) - $ground($key)) / $length($key)}]]
+        foreach where {channel sram other} name {{between SRAMs} {over SRAMs} elsewhere} {
+            if {![info exists region_length($key,$where)] || $region_length($key,$where) <= 0.0} continue
+            append text [format ", %s %.0f%% at %.4f" $name \
+                [expr {100.0 * $region_length($key,$where) / $length($key)}] \
+                [expr {$region_cap($key,$where) / $region_length($key,$where)}]]
+        }
+        puts $text
     }
 
     # Values that would meet the layer checks, in the Liberty's units
