@@ -393,3 +393,143 @@ C-11 was raised by run 23, its forerunner (run record ``23_closure``).
        only: its jumpers lift Metal5 wires to TopMetal1. Run 24: global
        route +0.32 ns, hold +0.08 ns, 259 nets with TopMetal1 guides.
      - run 24, margin script (met)
+
+5 Hand-off Review
+=================
+
+The findings below were raised on release 1.1 (run 24) as a receiving
+team reads a block at hand-off. Run 25 is ``make release`` of release 1.2
+from a clean clone with an empty build at commit be1d718, and it holds the
+fixes of C-14 and C-16 to C-18 on release 1.1's flow, whose layout it
+gave byte for byte. The fixes of C-12, C-13 and C-15 change the layout.
+They were built into runs 26 and 27, ``make release`` at commits 49bfc63
+and e9a5f5b, which did not pass and were not released (run record
+``25_release``). Those three findings stay open, and run 27 raised C-20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-12
+     - The top's ECO removed every signal wire (38,081 in run 24) and
+       routed the design again, so the detailed route that the routing
+       stage had checked was thrown away and no metal-only change could
+       be made on the released layout. With the wires kept, the router
+       stopped on DRT-1010 (non-orthogonal wire) on 33 nets at SRAM,
+       partition and die pins.
+     - major
+     - The cause is the ECO's own extraction, which rewrites every wire of
+       its session's database and drops the router's patches, not the
+       track grid or the pin placement. The ECO extracts its input in a
+       second session, removes only the wires of the nets that its edits
+       touched and of the clock trunk's 20 non-default-rule nets, and
+       logs both counts.
+     - run 27 (not released): 511 of 38,796 nets routed again, 37,616 kept
+       their wires, 0 routing markers (open: run 27 failed sign-off on
+       C-20 and the record)
+   * - C-13
+     - The flat skew over ``core_clk`` flops was reached only in the ECO,
+       which moved top flops to earlier leaves and delayed the partition
+       branch. On run 24's routed top it read 0.741 ns before the ECO,
+       with 41 flops behind the engine's accumulator leaves at up to
+       3.04 ns, against 2.69 ns on the tree's estimate.
+     - major
+     - Two level-6 clock nets crossed ``u_acc2`` and ``u_acc1`` on the
+       tree's estimate and were routed round the SRAM column's west end,
+       2,000 and 1,784 um for 584 and 560 um. The tree stage feeds such
+       loads by a chain along the routed path, checks the flat skew on
+       its estimate against 0.45 ns (0.7 ns less a stage margin of
+       0.25 ns), and the detailed route checks it on extraction against
+       0.7 ns. The ECO changes clock nets only to repair clock slew.
+     - run 27 (not released): flat skew 0.365 ns after the tree, 0.546 ns
+       after the detailed route; release 1.2 keeps release 1.1's tree
+       (open)
+   * - C-14
+     - The global route's overflow check read the congestion report and
+       counted a missing report as no overflow, and allowed 20. In runs
+       23 and 24 the router wrote no report after the route that follows
+       repair or after the incremental route.
+     - major
+     - Every global route of both levels reads its total from the
+       router's final congestion table and stops on a missing table or
+       an unreadable total line (FLW-0161, FLW-0162), and on any overflow
+       before detailed routing (FLW-0163). The placement's trial route,
+       which no detailed route reads, keeps a limit of 20.
+       ``tests/flow/overflow.tcl`` shows the check failing.
+     - run 25, every global route of both levels read 0 (met)
+   * - C-15
+     - Pins stood at up to 2.26 ns of slew after the last global route
+       (C-4), an SRAM input was over its slew limit because the scan
+       chain hopped 228 um from the flop that drives it, and the ECO
+       eased the flow's limits to 1.5 ns, 0.3 pF and a fanout of 1000.
+     - major
+     - The global-route stage repairs slew and load on its last route and
+       again after the antenna diodes, and stops on any data pin over the
+       flow's limits. Scan stitching seats every SRAM input driver within
+       100 um of both chain neighbours. The ECO repairs at the flow's own
+       limits with the antenna diodes taken off their nets.
+     - run 27 (not released): 0 data pins over the limits after the global
+       route, longest hop 79 um, 123 ECO cells new and 121 resized (open)
+   * - C-16
+     - The top's Liberty view gave a largest ``core_clk`` latency of
+       3.031 ns at slow, 0.12 ns below the flat check's 3.155 ns.
+     - minor
+     - The view's 3.031 ns is the falling edge, which clocks no register,
+       and its arcs are nominal latencies from an ideal edge at the pin.
+       The flat check's 3.155 ns carries the 5% late derate and the
+       SDC's driving cell. The flat check now also gives the nominal
+       latency from an ideal edge, and the hand-off read-back holds the
+       view's rising-edge latency to it within 0.02 ns (Integration
+       Notes, section 3).
+     - run 25, hand-off read-back 2.949 ns against 2.949 ns at slow,
+       1.456 against 1.456 at fast (met)
+   * - C-17
+     - The stage stamps hashed their inputs' paths, so a checkout at
+       another path rebuilt every stage.
+     - minor
+     - Stamps hash contents only, in the order given, and the
+       partition's views, its clock profile and the top's GDS merge
+       depend on stamps instead of dates.
+     - run 25 and its second clone, which reused every stage up to the
+       top's ECO (met)
+   * - C-18
+     - The release of run 24 took in two commits while it ran, its parent
+       ``make release`` was ended by a ``pkill -f`` whose pattern matched
+       its own shell, and its manifest read "tree dirty" from the run's
+       logs in the clone's root.
+     - major
+     - ``make release`` logs to ``build/logs/release.log`` and fails when
+       the clone has changes at its start, or has moved or changed at its
+       end. Processes are ended by their id only.
+     - run 25, manifest "tree clean" (met)
+   * - C-19
+     - The top's Metal5 capacitance fit rose from 0.1834 to 0.1941 fF/um
+       over runs 17 to 24 for a cause not traced.
+     - minor
+     - About 85% of the layer's signal wire runs between the SRAMs, where
+       the neighbouring tracks fill as the layouts crowd. A fit over every
+       Metal5 wire of runs 18, 21 and 24 gives 0.1017 fF/um plus
+       0.0878 fF/um for each occupied neighbouring track, and the rise in
+       occupancy (0.836 to 0.859) explains about 70% of the fit's rise
+       from run 18 to run 24, the router's Metal5 beyond the global
+       route's booking most of the rest. The correlation check prints
+       each layer's C per um by region.
+     - runs 18, 21 and 24, correlation script (cause traced; the fit stays
+       within 5%)
+   * - C-20
+     - Two of run 27's hold delay cells took the names of nets made before
+       them (``hold_mend_016514``, ``hold_mend_016515``). Yosys could not
+       read the final netlist, so gatesim, equiv, rtl, structure,
+       crossings, power and ir failed, and the extraction read the two
+       nets' parasitics as partial.
+     - major
+     - ``mend_hold`` gave each delay cell and its net one stem, and
+       ``insert_buffer`` appends a number to each. The net now takes a stem
+       of its own (``hold_mend_net_``). Release 1.2 keeps the old names,
+       which do not meet in its netlist.
+     - run 28 (trial, not released), ``runs/27_flow.patch`` (open)

@@ -210,8 +210,14 @@ the extraction, and every layer of the top within 2.5%. The top's Metal5
 capacitance was fitted on run 11 (0.1835 fF/um) and read 5.06% low on run
 21; the fits of runs 17, 19 and 21 give 0.1834, 0.1912 and 0.1932 fF/um,
 and the top now takes their mean, 0.1893 fF/um. The fit on run 24 is
-0.1941 fF/um, against which the value reads 2.46% low, so the fit has risen with each layout
-for a cause not traced (Closure Report, section 1.3). A later block fits its own values on its
+0.1941 fF/um, against which the value reads 2.46% low, so the fit has risen with each layout.
+The rise follows the crowding of the channels between the SRAMs, which
+carry about 85% of the layer's signal wire. A fit over every Metal5 wire
+of runs 18, 21 and 24 gives 0.1017 fF/um plus 0.0878 fF/um for each
+occupied neighbouring track, and the neighbours' occupancy rose from
+0.836 to 0.859 over those runs (Design Review, finding C-19). The
+correlation check prints each layer's capacitance per um between the
+SRAMs, over them and elsewhere. A later block fits its own values on its
 first routed run, as above, and refits them when its routing changes.
 
 5 Changes Against the Stock Platform

@@ -51,6 +51,11 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 23     fsc_top      sign-off     +0.382       0.00      +0.050     0           0          39,188      `23_closure.rst`_
 24     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `23_closure.rst`_
 24     fsc_top      sign-off     +0.382       0.00      +0.050     0           0          39,188      `23_closure.rst`_
+25     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `25_release.rst`_
+25     fsc_top      sign-off     +0.382       0.00      +0.050     0           0          39,188      `25_release.rst`_
+26     fsc_top      glob. route  +0.27        0.00      +0.08      0           not run    not kept    `25_release.rst`_
+27     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `25_release.rst`_
+27     fsc_top      sign-off     +0.675       0.00      +0.048     0           0          not read    `25_release.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -78,7 +83,14 @@ signoff`` from an empty build whose top was built three times, each time
 from the stage that the next commit changed, and recorded by a
 ``--record`` sign-off (commit 9f92af8). Run 24 is ``make release`` from
 an empty build; its ``make signoff`` passed every check of both levels
-and exited 0, reproducing run 23's record. Hold at the partition is before the clock tree, where every
+and exited 0, reproducing run 23's record. Run 25 is ``make release`` of
+release 1.2 from an empty build (commit be1d718), whose layout equals run
+24's. Run 26 added the flow's fixes of findings C-12, C-13 and C-15 and
+stopped in the top's global route on its electrical check, whose row gives
+that stage's figures. Run 27 mended it and failed the top's sign-off on a
+netlist naming fault (finding C-20) and the record; its top's figures are
+sign-off's. Run 28 is a trial of the naming fix from run 27's placed top.
+Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
 database.
@@ -96,6 +108,7 @@ database.
 .. _15_closure_signoff.rst: 15_closure_signoff.rst
 .. _18_release.rst: 18_release.rst
 .. _23_closure.rst: 23_closure.rst
+.. _25_release.rst: 25_release.rst
 
 The RC correlation and stage-margin figures of the signed-off partition are
 in `08_correlation.rst`_.
@@ -109,6 +122,6 @@ The placed partition (SRAMs along the north edge, pins on the west, east and
 south edges) is ``fsc_antenna_place.png``, and the placed top (four partitions
 along the west side, SRAM pairs against the east edge) is
 ``fsc_top_place.png``; the routed partition of run 5 is
-``fsc_antenna_final.png``, and the routed top of run 24 is
-``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 24
+``fsc_antenna_final.png``, and the routed top of run 25 (release 1.2) is
+``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 25
 by ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

@@ -13,60 +13,54 @@ host link.
 
 ![Routed top level](runs/fsc_top_final.png)
 
-The picture is the routed top of runs 23 and 24 (`runs/index.rst`): the
-four partitions along the west side, the top's logic column, and the SRAM
-pairs against the east edge with their channels.
+The picture is the routed top of release 1.2 (run 25, `runs/index.rst`):
+the four partitions along the west side, the top's logic column, and the
+SRAM pairs against the east edge with their channels.
 
-## Release 1.1: signed off
+## Release 1.2: signed off
 
-Release 1.1 is commit 9f92af8. Its figures come from run 24, `make
-release` with 12 threads in a clean clone of main with an empty build
-folder and an empty home folder (`runs/23_closure.rst`). The run started
-at commit 62adbbb. Commit 4eb49b9 (the ECO's buffer for far loads of scan
-flops that drive SRAM inputs) was pulled into the clone during the top's
-detailed route, before the ECO began, and commit 9f92af8, which only adds
-the top's record of run 23, about a minute after the top's sign-off had
-started; that sign-off compared against it and passed. Main after commit
-9f92af8 differs from the release in documents, run records, the layout
-picture, the pending list, and one tidy-up of the top's repair and ECO
-scripts (the setup-and-hold repair in one procedure, one pass over an SRAM
-driver's loads). The tidy-up changes the content hashes of the top's
-stages from the clock tree on, so a build of main runs them again; run
-on run 24's databases with 12 threads, it gave the same tree and
-global-route databases, byte for byte, and an ECO database whose
-netlist and DEF equal run 24's (`runs/23_closure.rst`, section 5).
+Release 1.2 is commit be1d718. Its figures come from run 25, one `make
+release` with 12 threads at that commit, in a clean clone of main with an
+empty build folder and an empty home folder, which nothing changed while
+it ran (`runs/25_release.rst`). It exited 0: SIGNOFF PASS at both levels,
+every own check of both levels passing, the release bars of both levels,
+and `make handoff` with all 85 read-back items passing and a manifest that
+reads "tree clean". The release guard closed the run with "still at
+commit be1d718..., clone clean".
 
-The design is signed off: in run 24 one `make signoff` gave SIGNOFF PASS
-at both levels, `record` included, and every own check of both levels
-passed, so it exited 0.
+Release 1.2 holds the hand-off review's fixes that leave the layout alone
+(Design Review, section 5), on release 1.1's flow. Its top netlist and DEF
+equal release 1.1's byte for byte, so every layout figure below is release
+1.1's, measured again.
 
-- `fsc_antenna`: SIGNOFF PASS (29 checks, `record` included).
-- `fsc_top`: SIGNOFF PASS (30 checks, `record` included, reproducing the
-  record of run 23 exactly). Setup and hold are met in both modes at
-  every corner, and DRC, LVS, routing, antennas, parasitics, the grid and
-  IR drop, clocks, equivalence, the bench, gate-level simulation,
-  coverage and mutants pass.
-- Own checks of both levels, all passing: flat setup, hold, skew and
-  insertion delay, the scan flush of every chain, the four-state reset
-  simulation, the partition's utilization, the wire correlation of every
-  layer and the six stage margins with their losses.
-- The parent `make release` of run 24 was ended during the top's
-  placement by a `pkill -f` aimed at run 23's partition sign-off, whose
-  pattern also matched the shell of the `release` recipe; its `make
-  signoff` ran on to the end. The release
-  bars of both levels and `make handoff` then ran on the same build by
-  hand, with the commands of the `release` target: SIGNOFF PASS at both
-  levels under `--release`, and `make handoff` wrote 32 files with their
-  manifest, whose read-back passed all 83 items (Integration Notes,
-  section 9).
-- `signoff/pending` is empty.
+- C-14: every global route of both levels reads its overflow from the
+  router's own final congestion table, stops on a missing or unreadable
+  figure, and allows no overflow before detailed routing.
+- C-16: the flat check gives the nominal `core_clk` latency as the top's
+  Liberty view does (2.949 ns at slow, 1.456 ns at fast), and the hand-off
+  read-back holds the view to it within 0.02 ns. The chip's tree must be
+  balanced to the view's rising-edge `max_clock_tree_path` (Integration
+  Notes, section 3).
+- C-17: stage stamps hash contents only. A second clone at another path,
+  given a copy of run 27's build and a changed ECO script, reran only the
+  top's ECO and what follows it.
+- C-18: `make release` logs to `build/logs/release.log` and fails when the
+  clone has changes at its start or has moved or changed at its end.
+- C-19: the top's Metal5 fit rises with crowding in the channels between
+  the SRAMs, where each wire's coupling to its neighbouring tracks grows
+  (traced on runs 18, 21 and 24).
 
-| Target | Specification | Measured (run 24, commit 9f92af8) | Source |
+Main after commit be1d718 differs from the release in documents, run
+records, the unapplied flow patch of runs 27 and 28, and one change to the
+correlation check, which now also prints each layer's capacitance per um
+by region.
+
+| Target | Specification | Measured (run 25, commit be1d718) | Source |
 |---|---|---|---|
 | Setup at 115 MHz (slow) | WNS >= 0 | partition +1.671 ns; top +0.382 ns (func), +6.662 ns (shift); flat +0.382 ns | sign-off, own flat timing |
 | Hold (slow and fast) | >= 0 | partition +0.073 ns; top +0.050 ns (fast); flat +0.050 ns (fast), +0.118 ns (slow) | sign-off, own flat timing |
 | Skew over flops, both levels | 0.7 ns | 0.627 ns slow, 0.401 ns fast (flat) | own flat timing |
-| Insertion delay to flops and SRAMs | 5.1 ns | 3.155 ns slow at most (flat) | own flat timing |
+| Insertion delay to flops and SRAMs | 5.1 ns | 3.155 ns slow at most (flat); nominal latency 2.949 ns | own flat timing |
 | Static IR drop | 2% top, 1% partition | top 0.27%, partition 0.050% | sign-off |
 | Throughput | 100% | 100% | bench `test=workload` |
 | Pin-to-sum latency | at most 14 + D cycles | 12 cycles at D = 0 | bench `test=workload` |
@@ -81,51 +75,73 @@ passed, so it exited 0.
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | sign-off |
 | Power (estimate) | none stated | top 160.7 mW with each partition's 26.9 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
 
-Closed in this release: the top's placement margin (+0.89 ns against
-0.87 ns, by a second repair on the legalized placement), the top's Metal5
-capacitance (-2.46% against 5%, by the mean of three fits), hold at the
-top's last global route (+0.08 ns, was -0.39 ns; design review, finding
-C-11), and an SRAM input whose scan-flop driver had no drive-4 cell
-(`runs/23_closure.rst`, section 1.3).
-
 `TAPS` is 4. A first Yosys synthesis of the partition counted 8,507, 12,903
 and 14,425 cells at 2, 4 and 6 taps; at 4 taps the placed partition holds
 about 16,000 cells, so 4 comes nearest 15,000. The top's planned 17,000
 cells were an estimate; the Specification, section 5, gives its measured
 synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
 
-Weaknesses known and not closed:
-- The flat skew is 0.627 ns at the slow corner against its 0.7 ns limit
-  (run 21: 0.494 ns). The ECO could not move 36 top flops behind the
-  engine's accumulator and cross-word leaves, at up to 3.04 ns, to an
-  earlier leaf within its reach.
-- The top's Metal5 fit keeps rising with the layer's length (0.1834 to
-  0.1941 fF/um from run 17 to run 24) for a cause not traced; the mean
-  value holds every fit so far within 3.2%.
-- Pins over the flow's slew and load limits remain after the global
-  route's last repair, up to 2.26 ns of slew on the Booth rows (finding
-  C-4); the ECO repairs them on extracted parasitics.
-- The global-route stage's overflow check reads the router's congestion
-  report and counts a missing report as no overflow. In runs 23 and 24
-  the router wrote a report only for the placement's trial route, which
-  ended with overflow. The stage's first route also logs a total of 0 in
-  its final table, but its route after repair and its incremental route
-  log no figure of their own, so crowding there shows only in the
-  detailed route (run 23's first attempts).
+### Open: the flow's fixes of C-12, C-13 and C-15
+
+The fixes of the three findings that change the layout were built and run
+to sign-off in runs 26 and 27 (`make release` at commits 49bfc63 and
+e9a5f5b), and are not in release 1.2 or on main. Their flow is kept
+against main as `runs/27_flow.patch`, which no target applies.
+
+- C-12: the ECO's DRT-1010 came from its own extraction, which rewrites
+  the session's wires, not from the tracks or the pin placement. With the
+  extraction in a second session, run 27's ECO routed 511 of 38,796 nets
+  again, 37,616 kept the routing stage's wires, and no routing marker
+  remained (release 1.1: all 38,081 wires removed).
+- C-13: the tree stage feeds clock loads that lie across the SRAM column
+  by a chain along the routed path. Run 27's flat skew was 0.365 ns after
+  the tree (bound 0.45 ns) and 0.546 ns after the detailed route, before
+  the ECO, against 0.289 and 0.741 ns on release 1.1's databases, and its
+  ECO did not touch the tree. Sign-off read a top clock skew of 0.453 ns.
+- C-15: run 27's global route ended with no data pin over the flow's
+  limits (release 1.1: 45 over the slew limit, up to 2.26 ns, and 29 over
+  the load limit), its longest scan hop at an SRAM input driver was 79 um
+  (was 349 um), and its ECO repaired at the flow's own limits. Run 26 had
+  stopped on the new electrical check after the antenna diodes, which run
+  27 mends in a session of its own.
+- Run 27's top failed sign-off. Two of its hold delay cells took the names
+  of nets made before them (`hold_mend_016514`, `hold_mend_016515`), so
+  Yosys could not read the final netlist and the extraction read those
+  nets' parasitics as partial; gatesim, equiv, rtl, structure, crossings,
+  power, ir and parasitics failed on that alone. `mend_hold` gives the
+  cell and its net the same stem, and `insert_buffer` appends a number to
+  each. The same code is in release 1.2, where the numbers happened not to
+  meet; the patch holds the fix. LVS, DRC, slack, clocks, routing and the
+  rest passed, at setup +0.675 ns and hold +0.048 ns.
+- The record check also failed on run 27 (setup +0.675 ns against the
+  recorded +0.382 ns, and 3,586 excepted endpoints against 3,594). A
+  release of this flow needs a `--record` sign-off of its own layout,
+  committed, and then a `make release`, about four hours, which did not
+  fit this release.
+
+### Weaknesses known and not closed
+
+- The flat skew is 0.627 ns at the slow corner against its 0.7 ns limit,
+  and is reached in the ECO (C-13 above).
 - The ECO routes every signal net again from its guides, and checks the
-  result with `check_drc` (finding C-10).
+  result with `check_drc` (C-12 above).
+- Pins over the flow's slew and load limits remain after the global
+  route's last repair, up to 2.26 ns of slew on the Booth rows; the ECO
+  repairs them on extracted parasitics with the limits eased to 1.5 ns,
+  0.3 pF and a fanout of 1000 (C-4, C-15 above).
 - The ECO buffers the far loads of scan flops that drive SRAM inputs
-  (four in run 24), after the scan chains have been stitched and routed.
-  The chain's hop from a flop beside `u_work1` to one 228 um away is
-  where the slew arose; stitching that keeps SRAM input drivers' chain
-  neighbours near them would mend it at its cause, and has not been
-  tried.
+  (four in runs 24 and 25), after the chains have been stitched and
+  routed (C-15 above).
+- `mend_hold` names each hold delay cell and its net with one stem, and
+  `insert_buffer` numbers both, so a cell can take the name of an older
+  net (run 27). Release 1.2's names do not meet, and sign-off reads its
+  netlist; the fix is in `runs/27_flow.patch`.
 - The routing stage places its partition boundary diodes before its own
   repair, and the ECO adds diodes beside the gates that repair put on
   partition outputs later (finding C-8).
-- Stage stamps hash each input's path as well as its content, so a
-  checkout at another path rebuilds every stage. Own checks or a hand-off
-  run from a second clone that shares a build rebuild the partition there.
+- The top's Metal5 fit follows the crowding of the SRAM channels (C-19).
+  It reads -2.46% against the 5% limit; about 0.06 more neighbour-track
+  occupancy would take it over.
 - Mutants that survive: three at the top and four in the partition. Two of
   the top's are caught by checks in the unit benches (the top bench may not
   reach inside the design); the third (the estimator's write data while no
@@ -137,7 +153,9 @@ Weaknesses known and not closed:
   and pass on the design. Sign-off's own count still lists them, since it
   runs the top bench.
 
-Release 1.0 (commit 7324049, run 21) is described in `runs/18_release.rst`.
+Release 1.1 (commit 9f92af8, run 24) is described in
+`runs/23_closure.rst`, and release 1.0 (commit 7324049, run 21) in
+`runs/18_release.rst`.
 
 ## RTL freeze
 
@@ -188,9 +206,11 @@ placement with its gate, the top's synthesis, `signoff run --early` at both
 levels and the floorplan check. `.ci/run` installs what it needs and calls
 it. `make signoff` rebuilds both levels and runs the full sign-off and the
 own checks of both levels, outside CI; at 12 threads it took about
-93 minutes from an empty build on a shared machine (run 24), and it writes each step's
+97 minutes from an empty build on a shared machine (run 25), and it writes each step's
 wall time to `build/wall_times.txt`. `make handoff` then builds the
 hand-off views of both levels with a manifest and reads each one back
 (Integration Notes, section 9). `make release` runs `make signoff`, the
-release bars of both levels and `make handoff` in turn; run 21 took
-112 minutes.
+release bars of both levels and `make handoff` in turn, and logs the
+whole run to `build/logs/release.log`; run 25 took 108 minutes. Start it
+in a clean clone with an empty build folder, and leave the clone alone
+until it ends.
