@@ -532,4 +532,6 @@ and e9a5f5b, which did not pass and were not released (run record
        ``insert_buffer`` appends a number to each. The net now takes a stem
        of its own (``hold_mend_net_``). Release 1.2 keeps the old names,
        which do not meet in its netlist.
-     - run 28 (trial, not released), ``runs/27_flow.patch`` (open)
+     - run 28 (trial, not released): every sign-off check of the top
+       passed but the record; the fix is in ``runs/27_flow.patch``
+       (open)

@@ -233,7 +233,15 @@ Hand-off                                      53 s       not run
 - Run 28 reruns run 27's top from the clock tree with the delay cells'
   net stem of their own, on a copy of run 27's build in a second clone at
   another path (10 threads), with the top's sign-off after it. It reused
-  the partition and the top's placement unchanged. RUN28
+  the partition and the top's placement unchanged, and reproduced run
+  27's stage figures. Its top's sign-off passed 29 checks, LVS, DRC,
+  gatesim, equiv, parasitics and power among them, and failed only the
+  record, on the same two figures as run 27::
+
+      SIGNOFF FAIL fsc_top (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+
+  Its figures: setup +0.675 ns, hold +0.048 ns, top clock skew 0.453 ns,
+  160.99 mW (estimate). The own checks were not run on it.
 - No metal-only change was tried, either on release 1.2, whose ECO routes
   every net again, or on run 27.
 - After the ECO's route, some of its own new buffers stand over the flow's

@@ -55,7 +55,8 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 25     fsc_top      sign-off     +0.382       0.00      +0.050     0           0          39,188      `25_release.rst`_
 26     fsc_top      glob. route  +0.27        0.00      +0.08      0           not run    not kept    `25_release.rst`_
 27     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `25_release.rst`_
-27     fsc_top      sign-off     +0.675       0.00      +0.048     0           0          not read    `25_release.rst`_
+27     fsc_top      sign-off     +0.675       0.00      +0.048     0           0          39,235      `25_release.rst`_
+28     fsc_top      sign-off     +0.675       0.00      +0.048     0           0          39,235      `25_release.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without

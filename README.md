@@ -113,7 +113,11 @@ against main as `runs/27_flow.patch`, which no target applies.
   each. The same code is in release 1.2, where the numbers happened not to
   meet; the patch holds the fix. LVS, DRC, slack, clocks, routing and the
   rest passed, at setup +0.675 ns and hold +0.048 ns.
-- The record check also failed on run 27 (setup +0.675 ns against the
+- Run 28, a trial of the naming fix from run 27's placed top, passed
+  every sign-off check of the top but the record (29 passed): setup
+  +0.675 ns, hold +0.048 ns, top clock skew 0.453 ns, 160.99 mW
+  (estimate). The own checks were not run on it.
+- The record check failed on runs 27 and 28 (setup +0.675 ns against the
   recorded +0.382 ns, and 3,586 excepted endpoints against 3,594). A
   release of this flow needs a `--record` sign-off of its own layout,
   committed, and then a `make release`, about four hours, which did not
