@@ -252,3 +252,18 @@ Hand-off                                      53 s       not run
   stage margin of 0.25 ns covers it.
 - Clock nets over the flow's 0.2 pF load limit after the global route (39
   in run 27) are left to the tree; sign-off's clock checks pass.
+- ``27_flow.patch`` is the flow exactly as runs 27 and 28 ran it, and a
+  reading of it before it is applied found three things to mend. The
+  global-route stage repairs slew and load in two loops of the same shape,
+  one before and one after the antenna diodes, which one procedure could
+  serve. ``electrical_violators`` hands the nets over the fanout limit by
+  diodes alone to the second loop through a global variable, where its
+  return value could carry them. The detailed route scales its extraction
+  by 1.12 for the flat skew with its own lines, where ``extract.tcl``
+  already writes the slow corner's file. None was changed, so that the
+  patch stays what ran.
+- The second session of the global-route stage works round EST-0104
+  rather than mending it. Which edit of the antenna repair leaves the
+  parasitics stale was not traced: a trial on run 24's database, with
+  antenna repair, an incremental route and ``global_connect`` before the
+  repair, did not stop, but it inserted no diode.

@@ -83,9 +83,9 @@ synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
 
 ### Open: the flow's fixes of C-12, C-13 and C-15
 
-The fixes of the three findings that change the layout were built and run
-to sign-off in runs 26 and 27 (`make release` at commits 49bfc63 and
-e9a5f5b), and are not in release 1.2 or on main. Their flow is kept
+The fixes of the three findings that change the layout were built into
+runs 26 to 28 (`make release` at commits 49bfc63 and e9a5f5b, and a trial
+from run 27's placed top), and are not in release 1.2 or on main. Their flow is kept
 against main as `runs/27_flow.patch`, which no target applies.
 
 - C-12: the ECO's DRT-1010 came from its own extraction, which rewrites
@@ -102,8 +102,9 @@ against main as `runs/27_flow.patch`, which no target applies.
   limits (release 1.1: 45 over the slew limit, up to 2.26 ns, and 29 over
   the load limit), its longest scan hop at an SRAM input driver was 79 um
   (was 349 um), and its ECO repaired at the flow's own limits. Run 26 had
-  stopped on the new electrical check after the antenna diodes, which run
-  27 mends in a session of its own.
+  stopped on the new electrical check after the antenna diodes. Repair
+  after the antenna repair stopped with EST-0104 in the same session, for
+  a cause not traced, so run 27 repairs in a session of its own.
 - Run 27's top failed sign-off. Two of its hold delay cells took the names
   of nets made before them (`hold_mend_016514`, `hold_mend_016515`), so
   Yosys could not read the final netlist and the extraction read those
