@@ -98,6 +98,16 @@ global-route estimates is +0.308 ns against +0.382 ns extracted, 0.073 ns
 apart. The estimate is taken on the final routed netlist, after the ECO,
 from the guides that the ECO's route followed.
 
+The estimate is pessimistic on short nets. It routes between the centres
+of 7.2 um GCells and adds a wire from each pin to its GCell's centre. On
+run 29's top, nets under 2 fF extracted read 1.5 to 2.2 times their
+extraction, while the layer values, fitted to each layer's total, read
+nets of 16 fF and over about 4% low. In release 1.2 the estimator's step
+update, 42 cells of short nets, reads 0.446 ns on the estimate and
+0.851 ns extracted. The 0.073 ns above holds only
+because the multiplier's path, which agrees, is the worst on both
+(Design Review, finding C-21).
+
 1.4 Values of One Set for Both Levels
 -------------------------------------
 

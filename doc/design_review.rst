@@ -402,9 +402,11 @@ team reads a block at hand-off. Run 25 is ``make release`` of release 1.2
 from a clean clone with an empty build at commit be1d718, and it holds the
 fixes of C-14 and C-16 to C-18 on release 1.1's flow, whose layout it
 gave byte for byte. The fixes of C-12, C-13 and C-15 change the layout.
-They were built into runs 26 and 27, ``make release`` at commits 49bfc63
-and e9a5f5b, which did not pass and were not released (run record
-``25_release``). Those three findings stay open, and run 27 raised C-20.
+They were built into runs 26 and 27, which did not pass (run record
+``25_release``), and run 27 raised C-20. Run 29 built all four fixes at
+commit 355a0fa and passed the top's sign-off, but one own check failed on
+its layout (C-21), so they are not released and not on main (run record
+``29_release``). Their flow is ``runs/29_flow.patch``.
 
 .. list-table::
    :header-rows: 1
@@ -429,9 +431,8 @@ and e9a5f5b, which did not pass and were not released (run record
        second session, removes only the wires of the nets that its edits
        touched and of the clock trunk's 20 non-default-rule nets, and
        logs both counts.
-     - run 27 (not released): 511 of 38,796 nets routed again, 37,616 kept
-       their wires, 0 routing markers (open: run 27 failed sign-off on
-       C-20 and the record)
+     - runs 29 and 30 (not released): 511 of 38,796 nets routed again, 37,616 kept
+       their wires, 0 routing markers, SIGNOFF PASS (open on C-21)
    * - C-13
      - The flat skew over ``core_clk`` flops was reached only in the ECO,
        which moved top flops to earlier leaves and delayed the partition
@@ -446,9 +447,9 @@ and e9a5f5b, which did not pass and were not released (run record
        its estimate against 0.45 ns (0.7 ns less a stage margin of
        0.25 ns), and the detailed route checks it on extraction against
        0.7 ns. The ECO changes clock nets only to repair clock slew.
-     - run 27 (not released): flat skew 0.365 ns after the tree, 0.546 ns
-       after the detailed route; release 1.2 keeps release 1.1's tree
-       (open)
+     - runs 29 and 30 (not released): flat skew 0.365 ns after the tree, 0.546 ns
+       after the detailed route, 0.577 ns at sign-off; release 1.2 keeps
+       release 1.1's tree (open on C-21)
    * - C-14
      - The global route's overflow check read the congestion report and
        counted a missing report as no overflow, and allowed 20. In runs
@@ -473,8 +474,9 @@ and e9a5f5b, which did not pass and were not released (run record
        flow's limits. Scan stitching seats every SRAM input driver within
        100 um of both chain neighbours. The ECO repairs at the flow's own
        limits with the antenna diodes taken off their nets.
-     - run 27 (not released): 0 data pins over the limits after the global
-       route, longest hop 79 um, 123 ECO cells new and 121 resized (open)
+     - runs 29 and 30 (not released): 0 data pins over the limits after the global
+       route, longest hop 79 um, 123 ECO cells new and 121 resized (open
+       on C-21)
    * - C-16
      - The top's Liberty view gave a largest ``core_clk`` latency of
        3.031 ns at slow, 0.12 ns below the flat check's 3.155 ns.
@@ -532,6 +534,21 @@ and e9a5f5b, which did not pass and were not released (run record
        ``insert_buffer`` appends a number to each. The net now takes a stem
        of its own (``hold_mend_net_``). Release 1.2 keeps the old names,
        which do not meet in its netlist.
-     - run 28 (trial, not released): every sign-off check of the top
-       passed but the record; the fix is in ``runs/27_flow.patch``
-       (open)
+     - runs 29 and 30 (not released): SIGNOFF PASS with the new names; the fix
+       is in ``runs/29_flow.patch`` (open on C-21)
+   * - C-21
+     - With the fixes of C-12, C-13 and C-15, the post-route WNS on
+       global-route estimates read 0.452 ns against 0.675 ns extracted
+       (run 29), 0.223 ns apart where the target allows 0.15 ns. The
+       estimate is 0.325 ns pessimistic on the estimator's step update,
+       42 cells of short nets, which became the estimate's worst path
+       once the multiplier's path was lifted. Release 1.2 holds the same
+       path 0.405 ns pessimistic, behind a worst path that agrees.
+     - major
+     - Cause traced, not fixed. The estimate routes between the centres of
+       7.2 um GCells and adds a wire from each pin to its GCell's centre,
+       so nets under 2 fF extracted read 1.5 to 2.2 times their
+       extraction. The layer values are fitted to each layer's total and
+       cannot remove a fixed excess for each net. The placement estimate
+       reads 0.681 ns on the same netlist.
+     - runs 29 and 30, correlation script (open)

@@ -10,8 +10,9 @@ folder and an empty home folder, 12 threads, on one machine. Run 25
 in the top's global route. Run 27 (commit e9a5f5b) mended that stop and
 reached sign-off, where the top failed. Neither is released, commits
 49bfc63 and e9a5f5b are not on main, and their flow, with the fix of
-run 27's failure (commit 82c81a8), is kept against main as
-``27_flow.patch``. The runs shared the
+run 27's failure (commit 82c81a8), was kept against main as
+``27_flow.patch``, since replaced by ``29_flow.patch`` (run record
+``29_release``). The runs shared the
 machine with each other and with stage trials, so wall times are longer
 than on an idle machine.
 

@@ -57,6 +57,9 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 27     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `25_release.rst`_
 27     fsc_top      sign-off     +0.675       0.00      +0.048     0           0          39,235      `25_release.rst`_
 28     fsc_top      sign-off     +0.675       0.00      +0.048     0           0          39,235      `25_release.rst`_
+29     fsc_top      sign-off     +0.675       0.00      +0.048     0           0          39,235      `29_release.rst`_
+30     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `29_release.rst`_
+30     fsc_top      sign-off     +0.675       0.00      +0.048     0           0          39,235      `29_release.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -91,6 +94,11 @@ stopped in the top's global route on its electrical check, whose row gives
 that stage's figures. Run 27 mended it and failed the top's sign-off on a
 netlist naming fault (finding C-20) and the record; its top's figures are
 sign-off's. Run 28 is a trial of the naming fix from run 27's placed top.
+Run 29 built the same flow with the naming fix at commit 355a0fa, from run
+25's partition and top floorplan, and recorded its top's sign-off; one own
+check failed on it (finding C-21). Run 30 is ``make release``
+of that flow from an empty build (commit f34260e), which reproduced run
+29 and failed on the same own check.
 Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
@@ -110,6 +118,7 @@ database.
 .. _18_release.rst: 18_release.rst
 .. _23_closure.rst: 23_closure.rst
 .. _25_release.rst: 25_release.rst
+.. _29_release.rst: 29_release.rst
 
 The RC correlation and stage-margin figures of the signed-off partition are
 in `08_correlation.rst`_.

@@ -51,7 +51,7 @@ equal release 1.1's byte for byte, so every layout figure below is release
   (traced on runs 18, 21 and 24).
 
 Main after commit be1d718 differs from the release in documents, run
-records, the unapplied flow patch of runs 27 and 28, and one change to the
+records, the unapplied flow patch of run 29, and one change to the
 correlation check, which now also prints each layer's capacitance per um
 by region.
 
@@ -81,53 +81,55 @@ about 16,000 cells, so 4 comes nearest 15,000. The top's planned 17,000
 cells were an estimate; the Specification, section 5, gives its measured
 synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
 
-### Open: the flow's fixes of C-12, C-13 and C-15
+### Open: the flow's fixes of C-12, C-13, C-15 and C-20
 
-The fixes of the three findings that change the layout were built into
-runs 26 to 28 (`make release` at commits 49bfc63 and e9a5f5b, and a trial
-from run 27's placed top), and are not in release 1.2 or on main. Their flow is kept
-against main as `runs/27_flow.patch`, which no target applies.
+The fixes of the findings that change the layout are built and pass the
+top's sign-off, but they are not in release 1.2 or on main, because one
+own check fails on their layout (C-21). Their flow is kept against main
+as `runs/29_flow.patch`, which no target applies (`runs/29_release.rst`).
 
-- C-12: the ECO's DRT-1010 came from its own extraction, which rewrites
-  the session's wires, not from the tracks or the pin placement. With the
-  extraction in a second session, run 27's ECO routed 511 of 38,796 nets
-  again, 37,616 kept the routing stage's wires, and no routing marker
-  remained (release 1.1: all 38,081 wires removed).
-- C-13: the tree stage feeds clock loads that lie across the SRAM column
-  by a chain along the routed path. Run 27's flat skew was 0.365 ns after
-  the tree (bound 0.45 ns) and 0.546 ns after the detailed route, before
-  the ECO, against 0.289 and 0.741 ns on release 1.1's databases, and its
-  ECO did not touch the tree. Sign-off read a top clock skew of 0.453 ns.
-- C-15: run 27's global route ended with no data pin over the flow's
-  limits (release 1.1: 45 over the slew limit, up to 2.26 ns, and 29 over
-  the load limit), its longest scan hop at an SRAM input driver was 79 um
-  (was 349 um), and its ECO repaired at the flow's own limits. Run 26 had
-  stopped on the new electrical check after the antenna diodes. Repair
-  after the antenna repair stopped with EST-0104 in the same session, for
-  a cause not traced, so run 27 repairs in a session of its own.
-- Run 27's top failed sign-off. Two of its hold delay cells took the names
-  of nets made before them (`hold_mend_016514`, `hold_mend_016515`), so
-  Yosys could not read the final netlist and the extraction read those
-  nets' parasitics as partial; gatesim, equiv, rtl, structure, crossings,
-  power, ir and parasitics failed on that alone. `mend_hold` gives the
-  cell and its net the same stem, and `insert_buffer` appends a number to
-  each. The same code is in release 1.2, where the numbers happened not to
-  meet; the patch holds the fix. LVS, DRC, slack, clocks, routing and the
-  rest passed, at setup +0.675 ns and hold +0.048 ns.
-- Run 28, a trial of the naming fix from run 27's placed top, passed
-  every sign-off check of the top but the record (29 passed): setup
-  +0.675 ns, hold +0.048 ns, top clock skew 0.453 ns, 160.99 mW
-  (estimate). The own checks were not run on it.
-- The record check failed on runs 27 and 28 (setup +0.675 ns against the
-  recorded +0.382 ns, and 3,586 excepted endpoints against 3,594). A
-  release of this flow needs a `--record` sign-off of its own layout,
-  committed, and then a `make release`, about four hours, which did not
-  fit this release.
+Run 29 built that flow at commit 355a0fa (branch `rel13`, 12 threads)
+from release 1.2's partition and top floorplan. `signoff run --record`
+gave SIGNOFF PASS for the top, with setup +0.675 ns and hold +0.048 ns.
+
+- C-12: the ECO routed 511 of 38,796 nets again, 37,616 kept the routing
+  stage's wires, and no routing marker remained (release 1.2: every wire
+  removed).
+- C-13: the flat skew was 0.365 ns after the tree (bound 0.45 ns), 0.546 ns
+  after the detailed route and 0.577 ns at sign-off (release 1.2: 0.289,
+  0.741 and 0.627 ns). The ECO changed clock nets only by 15 buffers for
+  far sinks.
+- C-15: no data pin stood over the flow's limits after the global route
+  (release 1.2: 45 over the slew limit and 29 over the load limit), the
+  longest scan hop at an SRAM input driver was 79 um (was 349 um), and
+  the ECO worked at the flow's own limits, with 123 cells new and 121
+  resized.
+- C-20: the hold delay cells' nets take a stem of their own, and Yosys
+  reads the netlist.
+- C-21: the post-route WNS on global-route estimates read 0.452 ns
+  against 0.675 ns extracted, 0.223 ns apart against the 0.15 ns target.
+  The estimate routes between the centres of 7.2 um GCells and adds a wire
+  from each pin to its GCell's centre, so nets under 1 fF read 2.2
+  times their extraction. The estimator's step update, 42 cells of short nets,
+  is 0.325 ns pessimistic and is the estimate's worst path on this layout.
+  No fix was tried.
+
+Run 30 was `make release` at commit f34260e (the flow with run 29's
+record) in a clean clone with an empty build folder and an empty home
+folder, 12 threads, 101 minutes. It reproduced run 29's top netlist and
+DEF byte for byte, gave SIGNOFF PASS at both levels with the record,
+passed both release bars and all 85 hand-off read-back items (manifest
+"tree clean"), and failed only the own check of C-21, so it exited 2 and
+no release 1.3 was made. Neither commit is on main.
 
 ### Weaknesses known and not closed
 
 - The flat skew is 0.627 ns at the slow corner against its 0.7 ns limit,
   and is reached in the ECO (C-13 above).
+- The global-route estimate is pessimistic on paths of short nets: the
+  estimator's step update reads 0.446 ns on it and 0.851 ns extracted in
+  release 1.2. The correlation target holds because the worst path on
+  both is the multiplier's, which agrees within 0.073 ns (C-21 above).
 - The ECO routes every signal net again from its guides, and checks the
   result with `check_drc` (C-12 above).
 - Pins over the flow's slew and load limits remain after the global
@@ -140,7 +142,7 @@ against main as `runs/27_flow.patch`, which no target applies.
 - `mend_hold` names each hold delay cell and its net with one stem, and
   `insert_buffer` numbers both, so a cell can take the name of an older
   net (run 27). Release 1.2's names do not meet, and sign-off reads its
-  netlist; the fix is in `runs/27_flow.patch`.
+  netlist; the fix is in `runs/29_flow.patch`.
 - The routing stage places its partition boundary diodes before its own
   repair, and the ECO adds diodes beside the gates that repair put on
   partition outputs later (finding C-8).
