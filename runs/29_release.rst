@@ -13,8 +13,11 @@ threads. Neither commit is on main: one own check, the correlation of the
 post-route WNS from estimates, fails on this layout (finding C-21 of the
 Design Review, section 5). The flow is kept against main as
 ``29_flow.patch``, which replaces ``27_flow.patch``. It was written by
-``git diff 80b1eca 355a0fa -- flow scripts doc/specification.rst`` and
-applies to main with ``git apply``.
+``git diff 80b1eca e014037 -- flow scripts doc/specification.rst`` and
+applies to main with ``git apply``. Commit e014037 is 355a0fa with the
+tree stage's slow-arrival read and round-column path each written once.
+Run 29's tree stage, rerun with it at 12 threads, gave a byte-identical
+``5_cts.odb``, and the detailed route's flat skew report read the same.
 
 1 Run 29
 ========
@@ -212,6 +215,11 @@ Hand-off                           53 s       not run    54 s
 - The nets held over the fanout limit by diodes alone (9) and the clock
   nets over the flow's load limit after the global route (39) are left to
   sign-off's own limits, which pass.
+- The ECO still strengthens SRAM input drivers that have a load over
+  200 um away (73 made drive 4 and 3 load groups buffered in run 29), a
+  repair that belongs to the global-route stage. It is kept because the
+  SRAM pins' own slew limit (0.595 ns at slow) is tighter than the flow's,
+  and moving it changes the layout.
 - The second session of the global-route stage still works round EST-0104
   rather than mending it.
 - Of the three review notes on ``27_flow.patch``, two were mended in

@@ -69,11 +69,16 @@ by region.
 | Partition utilization | 52% | 51.4% | own utilization check, sign-off |
 | Die outline (goal) | top 5,916,800 um2, partition 827,820 um2 | 3,440 x 1,720 um and 2,190 x 378 um | sign-off `goals` |
 | Per-layer wire R and C | within 5% of OpenRCX | partition within 1.1% on every layer; top within 2.5% on every layer; estimated wire capacitance -0.57% and +1.11% | own correlation check |
-| Post-route WNS from estimates | within 0.15 ns of extracted | partition 0.000 ns; top 0.073 ns | own correlation check |
+| Post-route WNS from estimates | within 0.15 ns of extracted | partition 0.000 ns; top 0.073 ns (the unreleased flow of runs 29 and 30: 0.223 ns, C-21 open) | own correlation check |
 | Stage margins (setup at slow) | placement 0.87, tree 0.44, global route 0.26 ns | partition +1.07, +1.66, +1.67 ns; top +0.89, +0.66, +0.32 ns; every loss inside its margin (top 0.508, 0.278, -0.062 ns) | own margin check |
 | Coverage | 90% lines and branches | top 96.6% / 95.4% | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | sign-off |
 | Power (estimate) | none stated | top 160.7 mW with each partition's 26.9 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
+
+Every target in the table is met by release 1.2 (run 25). What stays open is the
+flow that fixes C-12, C-13, C-15 and C-20, which is not released because
+its layout misses the correlation target (C-21). That flow is described
+under Open below.
 
 `TAPS` is 4. A first Yosys synthesis of the partition counted 8,507, 12,903
 and 14,425 cells at 2, 4 and 6 taps; at 4 taps the placed partition holds
