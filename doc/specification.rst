@@ -504,6 +504,21 @@ leaf levels and clock gate       1.1 ns
 total aim                        4.0 ns
 ===============================  ======
 
+The SRAMs block Metal1 to Metal4, and the router takes a clock net that
+must cross the SRAM column round the column's west end, while the
+placement estimate draws it straight across. The tree stage therefore feeds
+such loads by a chain of buffers along the routed path, from a net higher
+up their own branch, so that the tree is balanced on wires that the route
+keeps.
+
+The tree stage measures the flat skew on its placement estimates and stops
+above 0.45 ns, which leaves a stage margin of 0.25 ns under the 0.7 ns
+limit. On run 24, away from the SRAM column, the flops' arrivals moved by
+-0.21 to +0.19 ns from the tree's estimate to the routed extraction, and
+their flat skew grew from 0.28 to 0.51 ns. The detailed route measures the
+same figure on its slow-corner extraction and stops above 0.7 ns. The ECO
+changes clock nets only to repair clock slew.
+
 10 Power Grid
 =============
 

@@ -190,7 +190,8 @@ TOP_STAGE  := $(TOP_COMMON) $(ROOT)/constraints/fsc_top.sdc $(ROOT)/scripts/flow
               $(ROOT)/flow/fsc_top/load.tcl $(ROOT)/flow/fsc_top/set_rc.tcl
 TOP_CLOCK  := $(ROOT)/flow/fsc_top/clock_trunk.tcl
 TOP_REPAIR := $(ROOT)/flow/fsc_top/repair.tcl
-TOP_ROUTE  := $(ROOT)/flow/fsc_top/route.tcl $(ROOT)/flow/fsc_top/route_common.tcl
+TOP_ROUTE  := $(ROOT)/flow/fsc_top/route.tcl $(ROOT)/flow/fsc_top/route_common.tcl \
+              $(ROOT)/flow/fsc_top/extract.tcl
 
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -247,7 +248,8 @@ $(TOP)/4_place.odb: $(TOP)/place.hash
 
 # Clock trunk, tree and post-tree repair
 $(TOP)/cts.hash: $(TOP)/4_place.odb FORCE
-	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/cts.tcl $(TOP_CLOCK) $(TOP_REPAIR) $(TOP_STAGE)
+	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/cts.tcl $(TOP_CLOCK) $(TOP_REPAIR) $(TOP_STAGE) \
+	    $(ANT_VIEWS)/fsc_antenna_clock.txt
 
 $(TOP)/5_cts.odb: $(TOP)/cts.hash
 	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_top/cts.tcl RUN_LOG_NAME_STEM=5_cts
@@ -261,7 +263,8 @@ $(TOP)/6_1_grt.odb: $(TOP)/grt.hash
 
 # Detailed route
 $(TOP)/route.hash: $(TOP)/6_1_grt.odb FORCE
-	@$(STAMP) $@ $< $(TOP_ROUTE) $(TOP_REPAIR) $(TOP_STAGE)
+	@$(STAMP) $@ $< $(TOP_ROUTE) $(TOP_CLOCK) $(TOP_REPAIR) $(TOP_STAGE) \
+	    $(ANT_VIEWS)/fsc_antenna_clock.txt
 
 $(TOP)/6_2_route.odb: $(TOP)/route.hash
 	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_top/route.tcl RUN_LOG_NAME_STEM=6_2_route ROUTE_STEP=detailed
@@ -300,12 +303,10 @@ top-scan-sim: $(TOP)/6_final.odb
 
 # Timing and electrical ECO on the routed database
 # It repairs on the routed design's extracted parasitics and routes the
-# result again; finish.tcl reads its database.
-# The partition's clock profile is hashed as a plain file, as its views are.
+# nets that its edits touched; finish.tcl reads its database.
 $(TOP)/eco.hash: $(TOP)/6_2_route.odb FORCE
 	@$(STAMP) $@ $< $(ROOT)/flow/fsc_top/eco.tcl $(ROOT)/flow/fsc_top/extract.tcl \
-	    $(ROOT)/flow/fsc_top/route_common.tcl $(TOP_CLOCK) $(TOP_REPAIR) $(TOP_STAGE) \
-	    $(ANT_VIEWS)/fsc_antenna_clock.txt
+	    $(ROOT)/flow/fsc_top/route_common.tcl $(TOP_REPAIR) $(TOP_STAGE)
 
 $(TOP)/6_3_eco.odb: $(TOP)/eco.hash
 	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/fsc_top/eco.tcl RUN_LOG_NAME_STEM=6_3_eco

@@ -119,6 +119,143 @@ proc keep_inside_chain {links keep_inside} {
 }
 
 # ============================================================================
+# SRAM input drivers
+# ============================================================================
+# A scan flop's Q is its scan output, so the next flop of its chain is one
+# more load on the net. Where that net also drives an SRAM input, a distant
+# neighbour puts the SRAM pin over its slew limit: in run 23 a drive-2 scan
+# flop beside u_work1 fed B_DIN[11] and the next flop 228 um away, and
+# sign-off read 0.856 ns against 0.595 ns. Such a flop is placed in its
+# chain between two flops within reach of it, never at either end.
+proc sram_input_drivers {} {
+    set drivers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] eq "fsc_antenna"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[$driver getInst] findITerm SCD] eq "NULL"} continue
+            dict set drivers [$driver getInst] [$iterm getName]
+        }
+    }
+    return $drivers
+}
+
+proc flop_distance {first second} {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    return [expr {abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax])) / 2
+                  + abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax])) / 2}]
+}
+
+# Flops in chain order, with the SRAM input drivers seated near their
+# neighbours. Drivers next to each other in the order and within reach of
+# each other form a run, which moves as a whole. A run with a neighbour beyond reach (database units)
+# moves, in either direction, into the gap between two other flops where
+# the farther of its new neighbours is nearest, and once it stands there
+# no later move parts it from them. A run whose flops see no other flop in
+# reach still takes the nearest gap. Runs stay off the positions in ends,
+# where a chain begins at its port or hands over to a partition or port;
+# the last two flops of a chain count as its end, since keep_inside_chain
+# may swap them.
+proc seat_sram_drivers {flops drivers reach ends} {
+    set count [llength $flops]
+    set settled {}
+    while 1 {
+        set first ""
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [lindex $flops $index]
+            if {![dict exists $drivers $inst] || $inst in $settled} continue
+            set last $index
+            while {$last + 1 < $count && [dict exists $drivers [lindex $flops [expr {$last + 1}]]]
+                   && [flop_distance [lindex $flops $last] [lindex $flops [expr {$last + 1}]]] <= $reach} {
+                incr last
+            }
+            set run [lrange $flops $index $last]
+            set inside 1
+            for {set position $index} {$position <= $last} {incr position} {
+                if {$position in $ends} {
+                    set inside 0
+                }
+            }
+            set here [expr {max([flop_distance [lindex $flops [expr {$index - 1}]] $inst],
+                                [flop_distance [lindex $run end] [lindex $flops [expr {$last + 1}]]])}]
+            if {$index == 0 || $last == $count - 1 || !$inside || $here > $reach} {
+                set first $index
+                break
+            }
+            lappend settled {*}$run
+            set index $last
+        }
+        if {$first eq ""} break
+
+        set others [lreplace $flops $first $last]
+        set best ""
+        for {set gap 1} {$gap < [llength $others]} {incr gap} {
+            set before [lindex $others [expr {$gap - 1}]]
+            set after [lindex $others $gap]
+            if {[dict exists $drivers $before] || [dict exists $drivers $after]} continue
+            set clear 1
+            for {set position $gap} {$position < $gap + [llength $run]} {incr position} {
+                if {$position in $ends} {
+                    set clear 0
+                }
+            }
+            if {!$clear} continue
+            foreach order [list $run [lreverse $run]] {
+                set distance [expr {max([flop_distance $before [lindex $order 0]],
+                                        [flop_distance [lindex $order end] $after])}]
+                if {$best eq "" || $distance < [lindex $best 1]} {
+                    set best [list $gap $distance $order]
+                }
+            }
+        }
+        if {$best ne "" && ([lindex $best 1] < $here || !$inside || $first == 0 || $last == $count - 1)} {
+            lassign $best gap distance run
+            set flops [linsert $others $gap {*}$run]
+        }
+        lappend settled {*}$run
+    }
+    return $flops
+}
+
+# Longest hop from an SRAM input driver to either neighbour in the chains
+# as connected; a driver at a chain's end counts as out of reach.
+proc check_sram_driver_hops {chains drivers reach} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set longest 0
+    set longest_name ""
+    foreach entry $chains {
+        set links [lindex $entry 2]
+        for {set index 0} {$index < [llength $links]} {incr index} {
+            set link [lindex $links $index]
+            if {[lindex $link 0] ne "flop" || ![dict exists $drivers [lindex $link 1]]} continue
+            set previous [lindex $links [expr {$index - 1}]]
+            set next [lindex $links [expr {$index + 1}]]
+            if {$index == 0 || [lindex $previous 0] ne "flop" || [lindex $next 0] ne "flop"} {
+                utl::error FLW 230 "SRAM input driver [link_name $link] stands at an end of chain [lindex $entry 0]"
+            }
+            set inst [lindex $link 1]
+            foreach neighbour [list [lindex $previous 1] [lindex $next 1]] {
+                set distance [flop_distance $neighbour $inst]
+                if {$distance > $longest} {
+                    set longest $distance
+                    set longest_name "[$inst getName] to [$neighbour getName]"
+                }
+            }
+        }
+    }
+    set longest_um [expr {$longest / double($dbu)}]
+    utl::info FLW 231 [format "%d SRAM input drivers, longest scan hop %.1f um (%s), limit %.1f um" \
+        [dict size $drivers] $longest_um $longest_name [expr {$reach / double($dbu)}]]
+    if {$longest > $reach} {
+        utl::error FLW 232 [format "scan hop of %.1f um at an SRAM input driver (%s)" $longest_um $longest_name]
+    }
+}
+
+# ============================================================================
 # Ties
 # ============================================================================
 # Takes a pin off its net, and removes the net and its tie cell once the tie
@@ -157,9 +294,11 @@ proc free_tie_net {net} {
 # Core chains: the top's core_clk flops in a serpentine, cut into pieces,
 # each followed by whole partition chains, so that the core chains differ in
 # length by one flop at most. The host chain holds every host_clk flop.
-proc stitch_top_chains {core_chains host_chain partition_report column_width keep_inside report} {
+proc stitch_top_chains {core_chains host_chain partition_report column_width sram_reach keep_inside report} {
     set block [ord::get_db_block]
     set width [expr {int(round($column_width * [$block getDbUnitsPerMicron]))}]
+    set reach [expr {int(round($sram_reach * [$block getDbUnitsPerMicron]))}]
+    set drivers [sram_input_drivers]
 
     # Partition chains in order: u_ant0 chain 0 first
     set lengths [partition_chain_lengths $partition_report]
@@ -211,8 +350,9 @@ proc stitch_top_chains {core_chains host_chain partition_report column_width kee
     }
 
     # Top flops per chain, so that every core chain has the same length
-    set order [scan_serpentine $core_flops $width]
-    set chains {}
+    set targets {}
+    set counts {}
+    set ends {}
     set taken 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set target [expr {($total * ($chain + 1)) / $chain_count - ($total * $chain) / $chain_count}]
@@ -224,6 +364,18 @@ proc stitch_top_chains {core_chains host_chain partition_report column_width kee
         if {$count < 1} {
             utl::error FLW 126 "core chain $chain has no room for top flops"
         }
+        lappend targets $target
+        lappend counts $count
+        lappend ends $taken [expr {$taken + $count - 2}] [expr {$taken + $count - 1}]
+        incr taken $count
+    }
+    set order [seat_sram_drivers [scan_serpentine $core_flops $width] $drivers $reach $ends]
+
+    set chains {}
+    set taken 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set target [lindex $targets $chain]
+        set count [lindex $counts $chain]
         set links {}
         foreach inst [lrange $order $taken [expr {$taken + $count - 1}]] {
             lappend links [list flop $inst]
@@ -235,8 +387,10 @@ proc stitch_top_chains {core_chains host_chain partition_report column_width kee
         lappend chains [list [lindex $core_chains $chain] core_clk $links $target]
     }
 
+    set host_count [llength $host_flops]
+    set host_ends [list 0 [expr {$host_count - 2}] [expr {$host_count - 1}]]
     set links {}
-    foreach inst [scan_serpentine $host_flops $width] {
+    foreach inst [seat_sram_drivers [scan_serpentine $host_flops $width] $drivers $reach $host_ends] {
         lappend links [list flop $inst]
     }
     lappend chains [list $host_chain host_clk $links [llength $links]]
@@ -247,6 +401,7 @@ proc stitch_top_chains {core_chains host_chain partition_report column_width kee
         lappend ordered [list $port_index $clock [keep_inside_chain $links $keep_inside] $length]
     }
     set chains $ordered
+    check_sram_driver_hops $chains $drivers $reach
 
     # Connect
     set file [open $report w]

@@ -492,6 +492,223 @@ proc split_clock_fanout {limit} {
 }
 
 # ============================================================================
+# Clock nets across the SRAM column
+# ============================================================================
+# The SRAMs block Metal1 to Metal4, and the placement estimate draws a
+# clock wire straight over them. On run 24 two level-6 nets of the free
+# tree ran from the channel above u_acc2 to twelve leaf buffers between
+# u_acc0 and u_acc1, 580 um away. The router took them round the column's
+# west end on Metal4 and Metal5 (1,780 and 2,000 um), and their flops
+# arrived up to 0.35 ns later than estimated.
+proc sram_boxes {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] eq "fsc_antenna"} continue
+        set box [$inst getBBox]
+        lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+            {expr {$value / double($dbu)}}]
+    }
+    return $boxes
+}
+
+# 1 where every upright path between two points (um) crosses an SRAM
+proc column_blocks {boxes x0 y0 x1 y1} {
+    set low  [expr {min($y0, $y1)}]
+    set high [expr {max($y0, $y1)}]
+    set spans {}
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$top <= $low || $bottom >= $high} continue
+        lappend spans [list $left $right]
+    }
+    set reach [expr {min($x0, $x1)}]
+    set covered 0
+    foreach span [lsort -real -index 0 $spans] {
+        lassign $span left right
+        if {$left > $reach} break
+        if {$right > $reach} {
+            set reach $right
+            set covered 1
+        }
+    }
+    return [expr {$covered && $reach >= max($x0, $x1)}]
+}
+
+# West end of the SRAMs between two heights (um)
+proc column_west {boxes y0 y1} {
+    set west 1e9
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$top <= min($y0, $y1) || $bottom >= max($y0, $y1)} continue
+        set west [expr {min($west, $left)}]
+    }
+    return $west
+}
+
+proc remove_chain {prefix iterms} {
+    set block [ord::get_db_block]
+    foreach iterm $iterms {
+        $iterm disconnect
+    }
+    foreach inst [$block getInsts] {
+        if {![string match ${prefix}_* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# Path from a clock net's driver to a point (um) that passes the column at
+# its west end. Returns the points and the length.
+proc column_path {boxes net x y} {
+    lassign [iterm_center [$net getFirstOutput]] source_x source_y
+    set west [expr {[column_west $boxes $source_y $y] - 10.0}]
+    if {$source_x > $west} {
+        set points [list [list $source_x $source_y] [list $west $source_y] [list $west $y] [list $x $y]]
+    } else {
+        set points [list [list $source_x $source_y] [list $source_x $y] [list $x $y]]
+    }
+    set length 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) \
+            + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return [list $points $length]
+}
+
+# Loads that a buffered clock net reaches only round the column are fed
+# again, a group for each net and channel, by a chain of buffers along that
+# path from a net higher up the same branch. Sources stay below stop_net,
+# so that balancing at a branch's head still moves the group. The source
+# and chain length that bring the group's mean late arrival closest to its
+# estimate before the change are kept. Returns one line a group.
+proc feed_round_column {master_name tolerance stop_net} {
+    set block [ord::get_db_block]
+    set boxes [sram_boxes]
+    set groups [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [iterm_center $driver] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [iterm_center $iterm] x y
+            if {![column_blocks $boxes $driver_x $driver_y $x $y]} continue
+            set channel 0
+            foreach box $boxes {
+                if {[lindex $box 3] <= $y} {
+                    incr channel
+                }
+            }
+            dict lappend groups [list [$net getName] $channel] $iterm
+        }
+    }
+
+    set lines {}
+    set index 0
+    dict for {key iterms} $groups {
+        set net [$block findNet [lindex $key 0]]
+        set pins [lmap iterm $iterms {sta_pin $iterm}]
+        set target [late_mean $pins]
+        lassign [group_center [lmap iterm $iterms {concat [iterm_center $iterm] [list $iterm]}]] group_x group_y
+
+        # Sources up the branch, nearest first. A group that clocks only
+        # gates may take stop_net too, since each gate's branch is balanced
+        # at the gate.
+        set flops 0
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            set output [$inst getFirstOutput]
+            if {[get_property [sta_pin $iterm] is_register_clock]} {
+                incr flops
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"
+                      && [$output getNet] ne "NULL"} {
+                incr flops [llength [branch_flops [$output getNet]]]
+            }
+        }
+        set sources {}
+        set source $net
+        while {$source ne "NULL"} {
+            if {$source eq $stop_net} {
+                if {$flops == 0} {
+                    lappend sources $source
+                }
+                break
+            }
+            set driver [$source getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+            lappend sources $source
+            set source [[[$driver getInst] findITerm A] getNet]
+        }
+
+        foreach iterm $iterms {
+            $iterm disconnect
+        }
+        set prefix clock_column_$index
+        set best {}
+        foreach source $sources {
+            set loads 0
+            foreach load [$source getITerms] {
+                if {[$load isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads >= $::env(CTS_CLUSTER_SIZE)} continue
+            sta::worst_slack_cmd max
+            set source_arrival [clock_arrival [sta_pin [$source getFirstOutput]] slow max]
+            lassign [column_path $boxes $source $group_x $group_y] points length
+
+            # A buffer every 300 um to start, every 500 um at the fewest
+            set fewest [expr {max(1, int(ceil($length / 500.0)))}]
+            set count  [expr {max(1, int(ceil($length / 300.0)))}]
+            if {$target - $source_arrival < 0.1 * $fewest} continue
+            for {set round 0} {$round < 6} {incr round} {
+                set nets [trunk_run $prefix $master_name $points [expr {$length / $count}] $source]
+                foreach iterm $iterms {
+                    $iterm connect [lindex $nets 0]
+                }
+                estimate_parasitics -placement
+                set arrival [late_mean $pins]
+                remove_chain $prefix $iterms
+                set miss [expr {$target - $arrival}]
+                if {![llength $best] || abs($miss) < [lindex $best 0]} {
+                    set best [list [expr {abs($miss)}] $source $count $arrival $length]
+                }
+                set per_buffer [expr {max(0.02, ($arrival - $source_arrival) / $count)}]
+                set change [expr {int(round($miss / $per_buffer))}]
+                if {abs($miss) <= $tolerance || $change == 0 || $count + $change < $fewest} break
+                incr count $change
+            }
+            if {[llength $best] && [lindex $best 0] <= $tolerance} break
+        }
+
+        if {[llength $best]} {
+            lassign $best miss source count arrival length
+        } else {
+            set source $net
+            lassign [column_path $boxes $source $group_x $group_y] points length
+            set count [expr {max(1, int(ceil($length / 300.0)))}]
+        }
+        lassign [column_path $boxes $source $group_x $group_y] points length
+        set nets [trunk_run $prefix $master_name $points [expr {$length / $count}] $source]
+        foreach iterm $iterms {
+            $iterm connect [lindex $nets 0]
+        }
+        estimate_parasitics -placement
+        lappend lines [format "%s: %d loads of %s fed from %s by %d buffers over %.0f um, %.3f ns for %.3f ns" \
+            $prefix [llength $iterms] [$net getName] [$source getName] $count $length [late_mean $pins] $target]
+        incr index
+    }
+    return $lines
+}
+
+# ============================================================================
 # SRAM branches
 # ============================================================================
 # Each SRAM's clock pins get a chain of buffers from the tap net, spread
@@ -618,4 +835,124 @@ proc write_clock_report {file_name partition_pins macro_pins} {
         puts $file $line
     }
     close $file
+}
+
+# ============================================================================
+# Flat skew
+# ============================================================================
+# The partition's clock profile: its flop count and its flops' first and
+# last arrival behind its core_clk pin in the slow corner (ns)
+proc read_partition_profile {} {
+    set file_name [file join [file dirname $::env(PARTITION_LEF)] fsc_antenna_clock.txt]
+    if {![file exists $file_name]} {
+        utl::error FLW 186 "$file_name is missing: write the partition's views first"
+    }
+    set file [open $file_name]
+    set text [read $file]
+    close $file
+    if {![regexp {flops (\d+) first (-?[0-9.]+) mean (-?[0-9.]+) last (-?[0-9.]+)} $text -> count first mean last]} {
+        utl::error FLW 179 "no profile line in $file_name"
+    }
+    return [list $count $first $last]
+}
+
+# Skew over every core_clk flop of both levels and insertion delay in the
+# slow scene, as the flat clock script takes them: each top flop midway
+# between its early and late arrival, the partitions' flops at their pin's
+# middle plus the profile's span, and insertion as the latest late arrival
+# at a flop or SRAM. The stage stops where the skew exceeds limit.
+proc report_flat_clock {file_name stage limit margin} {
+    set block [ord::get_db_block]
+    lassign [read_partition_profile] profile_count span_first span_last
+    sta::worst_slack_cmd max
+
+    set top_middles {}
+    set insertion 0.0
+    set insertion_pin ""
+    foreach pin [flop_clock_pins core_clk] {
+        set early [clock_arrival $pin slow min]
+        set late  [clock_arrival $pin slow max]
+        if {$early eq "" || $late eq ""} {
+            utl::error FLW 133 "no slow clock arrival at [get_full_name $pin]"
+        }
+        lappend top_middles [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+        if {$late > $insertion} {
+            set insertion $late
+            set insertion_pin [get_full_name $pin]
+        }
+    }
+    if {![llength $top_middles]} {
+        utl::error FLW 134 "no core_clk flop in the top"
+    }
+    set top_middles [lsort -real -index 1 $top_middles]
+
+    set pin_middles {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] eq "fsc_antenna"} {
+            set pin [get_pins [$inst getName]/core_clk]
+            set early [clock_arrival $pin slow min]
+            set late  [clock_arrival $pin slow max]
+            if {$early eq "" || $late eq ""} {
+                utl::error FLW 133 "no slow clock arrival at [get_full_name $pin]"
+            }
+            lappend pin_middles [expr {($early + $late) / 2.0}]
+            if {$late + $span_last > $insertion} {
+                set insertion [expr {$late + $span_last}]
+                set insertion_pin "[$inst getName] flops"
+            }
+        } elseif {[$master isBlock]} {
+            foreach mterm {A_CLK B_CLK} {
+                set pin [get_pins -quiet [$inst getName]/$mterm]
+                if {$pin eq ""} continue
+                set late [clock_arrival $pin slow max]
+                if {$late ne "" && $late > $insertion} {
+                    set insertion $late
+                    set insertion_pin [get_full_name $pin]
+                }
+            }
+        }
+    }
+    if {[llength $pin_middles] != 4} {
+        utl::error FLW 180 "[llength $pin_middles] partition clock pins found, not 4"
+    }
+
+    set top_first [lindex $top_middles 0 1]
+    set top_last  [lindex $top_middles end 1]
+    set partition_first [expr {[tcl::mathfunc::min {*}$pin_middles] + $span_first}]
+    set partition_last  [expr {[tcl::mathfunc::max {*}$pin_middles] + $span_last}]
+    set skew [expr {max($top_last, $partition_last) - min($top_first, $partition_first)}]
+    set bound [expr {$limit - $margin}]
+    set verdict [expr {$skew <= $bound ? "PASS" : "FAIL"}]
+
+    set file [open $file_name w]
+    puts $file "Flat core_clk arrivals after $stage, slow scene (ns)"
+    puts $file ""
+    puts $file [format "%-12s  %6s  %8s  %8s" group flops earliest latest]
+    puts $file [format "%-12s  %6d  %8.3f  %8.3f" top [llength $top_middles] $top_first $top_last]
+    puts $file [format "%-12s  %6d  %8.3f  %8.3f" partitions [expr {4 * $profile_count}] \
+        $partition_first $partition_last]
+    puts $file ""
+    puts $file [format "%-20s  %6.3f" "flat skew" $skew]
+    puts $file [format "%-20s  %6.3f" "limit" $limit]
+    puts $file [format "%-20s  %6.3f" "stage margin" $margin]
+    puts $file [format "%-20s  %6.3f  %s" "stage bound" $bound $verdict]
+    puts $file [format "%-20s  %6.3f  %s" "insertion delay" $insertion $insertion_pin]
+    puts $file ""
+    puts $file "Latest top flops"
+    foreach entry [lreverse [lrange $top_middles end-4 end]] {
+        puts $file [format "  %-48s  %6.3f" {*}$entry]
+    }
+    puts $file "Earliest top flops"
+    foreach entry [lrange $top_middles 0 4] {
+        puts $file [format "  %-48s  %6.3f" {*}$entry]
+    }
+    close $file
+
+    utl::info FLW 135 [format "flat core_clk skew %.3f ns (top %.3f to %.3f, partitions %.3f to %.3f), bound %.3f ns, insertion %.3f ns: %s" \
+        $skew $top_first $top_last $partition_first $partition_last $bound $insertion $verdict]
+    if {$verdict ne "PASS"} {
+        utl::error FLW 136 [format "flat core_clk skew %.3f ns over %.3f ns (%.2f limit less %.2f stage margin)" \
+            $skew $bound $limit $margin]
+    }
 }

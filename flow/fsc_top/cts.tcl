@@ -190,6 +190,11 @@ set split [split_clock_fanout $::env(CTS_CLUSTER_SIZE)]
 utl::info FLW 147 "$split buffers split clock nets over the fanout limit"
 estimate_parasitics -placement
 
+foreach line [feed_round_column sg13g2_buf_8 0.05 $tap_net] {
+    utl::info FLW 168 $line
+}
+estimate_parasitics -placement
+
 set core_flops [dict create]
 foreach pin [flop_clock_pins core_clk] {
     dict set core_flops [get_full_name $pin] 1
@@ -352,6 +357,12 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
 report_cell_usage -file $reports/5_cts_cells.txt
 write_clock_report $reports/5_cts_clock.txt $partition_pins $macro_pins
 puts [read [open $reports/5_cts_clock.txt]]
+
+# ============================================================================
+# Flat skew
+# ============================================================================
+# 0.7 ns less the tree's stage margin of 0.25 ns (Specification, section 9)
+report_flat_clock $reports/5_cts_flat_clock.txt "the clock tree" 0.7 0.25
 
 # ============================================================================
 # Checks and database

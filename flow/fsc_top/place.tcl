@@ -23,9 +23,12 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Seven core_clk chains on scan_in[6:0], each a run of the top's own flops
 # followed by two or three of the partitions' chains, and one host_clk chain
 # on scan_in[7]. A synchronizer's first stage never feeds a partition or a
-# port.
+# port. A flop that drives an SRAM input has both chain neighbours within
+# 100 um of it. The port enables of u_acc0 and u_acc1 are four such flops
+# side by side, and on run 24's placement the nearest pair of other flops
+# stood 75 um from them, so the reach cannot be the column width.
 source $::env(PROJECT_ROOT)/scripts/scan_top.tcl
-stitch_top_chains {0 1 2 3 4 5 6} 7 $::env(PARTITION_SCAN_CHAINS) 40.0 {*.meta*} \
+stitch_top_chains {0 1 2 3 4 5 6} 7 $::env(PARTITION_SCAN_CHAINS) 40.0 100.0 {*.meta*} \
     $build_dir/reports/4_place_scan_chains.txt
 
 # ============================================================================

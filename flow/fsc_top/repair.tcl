@@ -65,7 +65,7 @@ proc mend_hold {hold_margin} {
             incr ::hold_mend_count
         }
         insert_buffer -buffer_cell $::env(HOLD_MEND_CELL) -load_pins $pin \
-            -buffer_name hold_mend_$::hold_mend_count -net_name hold_mend_$::hold_mend_count
+            -buffer_name hold_mend_$::hold_mend_count -net_name hold_mend_net_$::hold_mend_count
         incr mended
     }
     utl::info FLW 158 "$mended hold endpoints mended by delay cells, $skipped left for lack of setup slack"

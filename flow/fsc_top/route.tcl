@@ -4,28 +4,117 @@
 # ============================================================================
 # ROUTE_STEP selects the step: global (5_cts.odb to 6_1_grt.odb) or
 # detailed (6_1_grt.odb to 6_2_route.odb), so that the global route is
-# judged before the long detailed route starts.
+# judged before the long detailed route starts. The global step ends in a
+# session of its own, the electrical step.
 
 set build_dir $::env(BUILD_DIR)
 set reports   $build_dir/reports
 set step      $::env(ROUTE_STEP)
 if {$step eq "global"} {
     set stage_input $build_dir/5_cts.odb
+} elseif {$step eq "electrical"} {
+    set stage_input $build_dir/objects/6_1_grt_antennas.odb
 } elseif {$step eq "detailed"} {
     set stage_input $build_dir/6_1_grt.odb
 } else {
-    utl::error FLW 150 "ROUTE_STEP is '$step', not global or detailed"
+    utl::error FLW 150 "ROUTE_STEP is '$step', not global, electrical or detailed"
 }
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] route_common.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
 proc sta_pin_of {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# ============================================================================
+# Slew, load and fanout violators
+# ============================================================================
+# Data pins over the flow's limits or an SRAM pin's own, read from
+# report_check_types. Its worst-pin report must hold a line for each check,
+# so that a report the parser fails to read stops the stage instead of
+# passing for clean. Clock nets belong to the tree stage and are counted
+# apart. A diode is no fanout load, as in sign-off.
+proc check_type_entries {file_name} {
+    set file [open $file_name]
+    set entries {}
+    set section ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> section]} continue
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]*)\s*\((VIOLATED|MET)\)\s*$} $line \
+                 -> pin limit value slack status]} {
+            if {$section eq ""} {
+                utl::error FLW 210 "check line outside a section in $file_name: $line"
+            }
+            lappend entries [list $section $pin $limit $value [expr {$status eq "VIOLATED"}]]
+        }
+    }
+    close $file
+    return $entries
+}
+
+# held_var names the caller's variable that takes the nets over the fanout
+# limit by their diodes alone.
+proc electrical_violators {report {held_var ""}} {
+    if {$held_var ne ""} {
+        upvar 1 $held_var diode_fanout_nets
+    }
+    set checks {-max_slew -max_capacitance -max_fanout}
+    report_check_types {*}$checks > $report.worst
+    report_check_types {*}$checks -violators > $report
+    set worst [check_type_entries $report.worst]
+    set entries [check_type_entries $report]
+    foreach section {slew capacitance fanout} {
+        set found [lsearch -all -inline -index 0 $worst $section]
+        if {[llength $found] != 1} {
+            utl::error FLW 211 "[llength $found] worst $section lines in $report.worst, not 1"
+        }
+        if {[lindex $found 0 4] && ![llength [lsearch -all -index 0 $entries $section]]} {
+            utl::error FLW 212 "worst $section violated, but no $section violator read from $report"
+        }
+    }
+
+    set data 0
+    set clock 0
+    set diode_fanout 0
+    set diode_fanout_nets {}
+    foreach entry $entries {
+        lassign $entry section name limit value violated
+        if {!$violated} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            utl::error FLW 213 "violator $name is no pin"
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {[$net getSigType] eq "CLOCK"} {
+            incr clock
+            continue
+        }
+        if {$section eq "fanout"} {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]
+                    && [[[$iterm getInst] getMaster] getName] ne $::env(DIODE_CELL)} {
+                    incr loads
+                }
+            }
+            if {$loads <= $limit} {
+                incr diode_fanout
+                lappend diode_fanout_nets [get_nets -of_objects $pin]
+                continue
+            }
+        }
+        utl::info FLW 214 "over the $section limit: $name ($value, limit $limit)"
+        incr data
+    }
+    utl::info FLW 215 "$data data pins over their slew, load or fanout limit, $clock on clock nets,\
+        $diode_fanout over the fanout limit by diodes only ([file tail $report])"
+    return $data
 }
 
 set_route_layers
@@ -167,12 +256,34 @@ if {$step eq "global"} {
     # hold at -0.39 ns (run 21). Setup is repaired again by sizing and pin
     # swaps and hold by delay cells, which add no long net, and only the
     # nets that this repair and the legalization touch are routed again.
+    #
+    # Slew and load are repaired first on this route too. Run 24's full
+    # route took drive-1 buffers of the placement's repair (place*) on
+    # nets of about 340 um between pins through guides of 1,300 to 2,100
+    # um, and the stage ended with 45 pins over the slew limit (up to
+    # 2.26 ns) and 29 data drivers over the load limit.
     global_route -start_incremental -allow_congestion
+    repair_design -slew_margin 20 -cap_margin 20
     repair_setup_hold $::env(GRT_SETUP_MARGIN) 0.08 -sequence "sizeup,swap"
     detailed_placement
     file delete -force $reports/6_1_grt_congestion_last.rpt
     global_route_checked last 0 -end_incremental -allow_congestion \
         -congestion_report_file $reports/6_1_grt_congestion_last.rpt
+
+    # Nets of repair's new cells take their own routes, which can detour
+    # again, so slew and load are checked and repaired again up to three
+    # times. The antenna diodes come after this, so that repair never
+    # counts them as fanout loads.
+    estimate_parasitics -global_routing
+    for {set round 1} {$round <= 3} {incr round} {
+        if {[electrical_violators $reports/6_1_grt_check_electrical_$round.txt] == 0} break
+        global_route -start_incremental -allow_congestion
+        repair_design -slew_margin 20 -cap_margin 20
+        detailed_placement
+        global_route_checked electrical_$round 0 -end_incremental -allow_congestion \
+            -congestion_report_file $reports/6_1_grt_congestion_last.rpt
+        estimate_parasitics -global_routing
+    }
 
     # ========================================================================
     # Antennas
@@ -188,9 +299,46 @@ if {$step eq "global"} {
     check_placement -verbose
     global_connect
     check_antennas -report_file $reports/6_1_grt_antennas_final.txt
+
+    # The diodes add load, and their nets are routed again: in run 26 one
+    # repair buffer's net rose to 0.22 pF. In this session repair then
+    # stops with EST-0104 (inconsistent parasitics state) after the
+    # antenna repair, so the stage ends in a session of its own.
+    write_db $build_dir/objects/6_1_grt_antennas.odb
+    set ::env(ROUTE_STEP) electrical
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        [info script] >@ stdout 2>@ stderr
+} elseif {$step eq "electrical"} {
+    # ========================================================================
+    # Slew and load after the antenna diodes
+    # ========================================================================
+    # Nets over the fanout limit by their diodes alone are held from this
+    # repair, since sign-off counts no diode as a load; repair would
+    # otherwise split them.
     estimate_parasitics -global_routing
+    for {set round 1} {$round <= 2} {incr round} {
+        if {[electrical_violators $reports/6_1_grt_check_diodes_$round.txt diode_nets] == 0} break
+        set held [lsort -unique $diode_nets]
+        if {[llength $held]} {
+            set_dont_touch $held
+        }
+        global_route -start_incremental -allow_congestion
+        repair_design -slew_margin 20 -cap_margin 20
+        detailed_placement
+        global_route_checked diodes_$round 0 -end_incremental -allow_congestion
+        if {[llength $held]} {
+            unset_dont_touch $held
+        }
+        global_connect
+        estimate_parasitics -global_routing
+        check_antennas -report_file $reports/6_1_grt_antennas_diodes_$round.txt
+    }
     report_stage_timing 6_1_grt
     report_design_area
+    set violators [electrical_violators $reports/6_1_grt_check_electrical.txt]
+    if {$violators > 0} {
+        utl::error FLW 216 "$violators data pins over their slew, load or fanout limit after global route"
+    }
 
     check_supplies
     write_db $build_dir/6_1_grt.odb
@@ -214,4 +362,12 @@ if {$step eq "global"} {
     write_spef $build_dir/objects/6_2_route.spef
     read_spef $build_dir/objects/6_2_route.spef
     report_stage_timing 6_2_route
+
+    # Flat skew on the slow corner's extraction, scaled as sign-off scales it
+    source [file join [file dirname [info script]] extract.tcl]
+    set scale [dict get $::corner_c_scale slow]
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef $build_dir/objects/6_2_route_slow.spef
+    read_spef -corner slow $build_dir/objects/6_2_route_slow.spef
+    report_flat_clock $reports/6_2_route_flat_clock.txt "the detailed route" 0.7 0.0
 }

@@ -61,3 +61,61 @@ proc repair_route_antennas {stem} {
     }
     check_antennas -report_file $reports/${stem}_antennas.txt
 }
+
+# Antenna diodes on data nets are taken off their nets for a repair, since
+# repair counts them as fanout loads, and each then joins the net of the
+# gate nearest to it among its old net's loads, where repair may have put a
+# buffer in between.
+proc detach_diodes {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(DIODE_CELL)} continue
+        set iterm [$inst findITerm $::env(DIODE_PIN)]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set loads {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [[[$load getInst] getMaster] getName] eq $::env(DIODE_CELL)} continue
+            lappend loads [list [[$load getInst] getName] [[$load getMTerm] getName]]
+        }
+        lappend detached [list [$inst getName] [$net getName] $loads]
+        $iterm disconnect
+    }
+    utl::info FLW 220 "[llength $detached] antenna diodes taken off data nets for repair"
+    return $detached
+}
+
+proc attach_diodes {detached} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach entry $detached {
+        lassign $entry diode_name net_name loads
+        set diode [$block findInst $diode_name]
+        lassign [$diode getLocation] x y
+        set net [$block findNet $net_name]
+        set nearest ""
+        foreach load $loads {
+            set inst [$block findInst [lindex $load 0]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [lindex $load 1]]
+            if {[$iterm getNet] eq "NULL"} continue
+            lassign [$iterm getAvgXY] found load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+                set nearest [list [$iterm getNet] $distance]
+            }
+        }
+        if {$nearest ne ""} {
+            if {[lindex $nearest 0] ne $net} {
+                incr moved
+            }
+            set net [lindex $nearest 0]
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 221 "no net left for antenna diode $diode_name of $net_name"
+        }
+        [$diode findITerm $::env(DIODE_PIN)] connect $net
+    }
+    utl::info FLW 222 "[llength $detached] antenna diodes back on their nets, $moved behind a new buffer"
+}
+
