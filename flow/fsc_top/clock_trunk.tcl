@@ -678,7 +678,7 @@ proc feed_round_column {master_name tolerance stop_net} {
                 remove_chain $prefix $iterms
                 set miss [expr {$target - $arrival}]
                 if {![llength $best] || abs($miss) < [lindex $best 0]} {
-                    set best [list [expr {abs($miss)}] $source $count $arrival $length]
+                    set best [list [expr {abs($miss)}] $source $count]
                 }
                 set per_buffer [expr {max(0.02, ($arrival - $source_arrival) / $count)}]
                 set change [expr {int(round($miss / $per_buffer))}]
@@ -689,13 +689,13 @@ proc feed_round_column {master_name tolerance stop_net} {
         }
 
         if {[llength $best]} {
-            lassign $best miss source count arrival length
+            lassign [lrange $best 1 2] source count
+            lassign [column_path $boxes $source $group_x $group_y] points length
         } else {
             set source $net
             lassign [column_path $boxes $source $group_x $group_y] points length
             set count [expr {max(1, int(ceil($length / 300.0)))}]
         }
-        lassign [column_path $boxes $source $group_x $group_y] points length
         set nets [trunk_run $prefix $master_name $points [expr {$length / $count}] $source]
         foreach iterm $iterms {
             $iterm connect [lindex $nets 0]
@@ -861,6 +861,16 @@ proc read_partition_profile {} {
 # between its early and late arrival, the partitions' flops at their pin's
 # middle plus the profile's span, and insertion as the latest late arrival
 # at a flop or SRAM. The stage stops where the skew exceeds limit.
+# Early and late slow arrival at a clock pin
+proc slow_arrivals {pin} {
+    set early [clock_arrival $pin slow min]
+    set late  [clock_arrival $pin slow max]
+    if {$early eq "" || $late eq ""} {
+        utl::error FLW 133 "no slow clock arrival at [get_full_name $pin]"
+    }
+    return [list $early $late]
+}
+
 proc report_flat_clock {file_name stage limit margin} {
     set block [ord::get_db_block]
     lassign [read_partition_profile] profile_count span_first span_last
@@ -870,11 +880,7 @@ proc report_flat_clock {file_name stage limit margin} {
     set insertion 0.0
     set insertion_pin ""
     foreach pin [flop_clock_pins core_clk] {
-        set early [clock_arrival $pin slow min]
-        set late  [clock_arrival $pin slow max]
-        if {$early eq "" || $late eq ""} {
-            utl::error FLW 133 "no slow clock arrival at [get_full_name $pin]"
-        }
+        lassign [slow_arrivals $pin] early late
         lappend top_middles [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
         if {$late > $insertion} {
             set insertion $late
@@ -890,12 +896,7 @@ proc report_flat_clock {file_name stage limit margin} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getName] eq "fsc_antenna"} {
-            set pin [get_pins [$inst getName]/core_clk]
-            set early [clock_arrival $pin slow min]
-            set late  [clock_arrival $pin slow max]
-            if {$early eq "" || $late eq ""} {
-                utl::error FLW 133 "no slow clock arrival at [get_full_name $pin]"
-            }
+            lassign [slow_arrivals [get_pins [$inst getName]/core_clk]] early late
             lappend pin_middles [expr {($early + $late) / 2.0}]
             if {$late + $span_last > $insertion} {
                 set insertion [expr {$late + $span_last}]
