@@ -311,12 +311,12 @@ set detached_diodes [detach_diodes]
 repair_stage 0.0 0.05
 attach_diodes $detached_diodes
 
-# Setup is then sized, with no new cells, to 0.8 ns to spare, which the
-# new route takes back in part. At 0.1 ns the ECO of run 16 left setup at
+# Setup is then sized, with no new cells, to eco_setup_target (0.8 ns,
+# route_common.tcl) to spare, which the new route takes back in part. At 0.1 ns the ECO of run 16 left setup at
 # +0.41 ns before its route and -0.18 ns after it, on the select_fit fanout
 # into the butterfly's data_sum, whose drive-1 buffer and inverter took
 # 1.4 ns on 117 and 70 fF.
-repair_timing -setup -setup_margin 0.8 -sequence "sizeup,swap"
+repair_timing -setup -setup_margin $::eco_setup_target -sequence "sizeup,swap"
 
 # SRAM inputs' distant weak drivers, then diodes for new partition loads
 strengthen_sram_drivers 200

@@ -232,15 +232,16 @@ if {$step eq "global"} {
     # ========================================================================
     # Repair on global-route parasitics
     # ========================================================================
-    # As after the tree, with 0.08 ns of hold margin for the detailed
-    # route's longer wires. The repaired design is then routed again in
-    # full, so that the router spreads repair's new nets with the rest.
+    # As after the tree, with setup to grt_setup_target (route_common.tcl)
+    # and 0.08 ns of hold margin for the detailed route's longer wires.
+    # The repaired design is then routed again in full, so that the router
+    # spreads repair's new nets with the rest.
     # Repair reroutes the nets it changes one at a time, and with those
     # routes kept, 350 to 374 nets had TopMetal1 guides against 252 in run
     # 21, and the detailed route stood at 460 to 630 violations from its
     # fifth iteration on, three in four on TopMetal1 at the SRAM column
     # (run 23, first and second attempts; run 21 had 2 after four).
-    repair_stage $::env(GRT_SETUP_MARGIN) 0.08
+    repair_stage $::grt_setup_target 0.08
     detailed_placement
     file delete -force $reports/6_1_grt_congestion_repair.rpt
     global_route_checked repaired 0 -congestion_iterations 50 -allow_congestion \
@@ -264,7 +265,7 @@ if {$step eq "global"} {
     # 2.26 ns) and 29 data drivers over the load limit.
     global_route -start_incremental -allow_congestion
     repair_design -slew_margin 20 -cap_margin 20
-    repair_setup_hold $::env(GRT_SETUP_MARGIN) 0.08 -sequence "sizeup,swap"
+    repair_setup_hold $::grt_setup_target 0.08 -sequence "sizeup,swap"
     detailed_placement
     file delete -force $reports/6_1_grt_congestion_last.rpt
     global_route_checked last 0 -end_incremental -allow_congestion \

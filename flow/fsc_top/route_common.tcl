@@ -21,6 +21,28 @@ proc set_route_layers {} {
     set_routing_layers -clock Metal4-$::env(MAX_ROUTING_LAYER)
 }
 
+# Setup targets of the routed stages
+# The ECO sizes every path towards eco_setup_target on extracted parasitics
+# (eco.tcl). Repair on global-route parasitics aims at that target less the
+# 0.15 ns that the requirements allow between the post-route WNS on
+# estimates and the extracted WNS (Requirements, Targets), and never below
+# the stage table's margin for global route (GRT_SETUP_MARGIN).
+#
+# The global-route estimate routes each net between the centres of GCells
+# of 7.2 um, which the router sizes from the track pitch, and adds a wire
+# from each pin to its GCell's centre. Short nets read at about twice their
+# extracted capacitance, long nets within a few per cent. On run 29 the
+# estimator's step update, 42 cells of short nets, read 0.49 ns at this
+# stage, 0.45 ns on the final netlist and 0.78 ns extracted, while the
+# multiplier's paths, of long nets, read 0.78 to 0.85 ns here and 0.68 to
+# 0.74 ns extracted. Repair to the stage margin alone left the estimate's
+# worst path 0.223 ns under the extracted WNS. Repair to 0.65 ns gives the
+# paths that the estimate reads low the slack that the check asks of them;
+# it does not make the estimate of any one net more exact.
+set eco_setup_target 0.8
+set estimate_wns_limit 0.15
+set grt_setup_target [expr {max($::env(GRT_SETUP_MARGIN), $eco_setup_target - $estimate_wns_limit)}]
+
 # Timing summary of one step, kept in reports/ and in the log
 proc report_stage_timing {stem} {
     set reports $::env(BUILD_DIR)/reports
