@@ -66,35 +66,32 @@ estimates is 1.671 ns, equal to the extracted 1.671 ns.
 1.3 Top
 -------
 
-The top's figures below come from its layout of runs 23 and 24 (the same
-layout; Runs 23 and 24, section 3), checked against the extraction of run
-24's sign-off.
+The top's figures below come from its layout of release 1.3 (runs 31 and
+32, the same layout; Runs 31 and 32, section 2), checked against the
+extraction of run 31's sign-off.
 
 =========  ============  ============  ==========  ==========  =========  =========
 Layer      Estimated     Routed        Flow C      Extracted   C error    R error
            length        length        (fF/um)     C (pF)
 =========  ============  ============  ==========  ==========  =========  =========
-Metal2     1,151,659     717,907       0.1112      127.5       +0.40%     +0.30%
-Metal3     838,959       839,741       0.1946      162.4       +0.58%     -0.15%
-Metal4     271,770       307,245       0.2022      54.9        +0.09%     +1.10%
-Metal5     267,861       269,676       0.1893      52.0        -2.46%     -0.06%
-TopMetal1  76,241        73,599        0.1580      12.1        -0.64%     +0.45%
+Metal2     1,168,149     731,615       0.1112      130.9       -0.82%     -0.16%
+Metal3     853,452       855,362       0.1946      166.0       +0.10%     -0.27%
+Metal4     241,632       282,682       0.2022      50.0        -2.22%     -2.40%
+Metal5     253,207       254,845       0.1893      48.0        -0.23%     -0.04%
+TopMetal1  86,530        82,333        0.1580      13.7        -0.03%     +1.83%
 =========  ============  ============  ==========  ==========  =========  =========
 
 Every layer lies within 2.5% of the extraction. Metal5's value is 0.1893
 fF/um, the mean of the fits on runs 17, 19 and 21 (0.1834, 0.1912 and
 0.1932 fF/um), in place of run 11's 0.1835, which read 5.06% low on run 21.
-The fit on runs 23 and 24 is 0.1941 fF/um, so the fitted value has risen
-with each layout since run 17, while the top's Metal5 grew from 227,000 um
-(run 17) to 260,000 um (run 21) and 270,000 um (runs 23 and 24). Why the
-capacitance per um of Metal5 rises with its length has not been traced;
-at 0.1893 fF/um the fits of runs 17 to 24 all lie within 3.2%.
+The fit rises with the crowding of the channels between the SRAMs (Design
+Review, finding C-19); on release 1.3 it is 0.1885 fF/um.
 
-The placement value (0.1843 fF/um, 0.4331 ohm/um) lies within 0.48% of the
-extraction over 2,208,169 um of routed wire, and the layer sums lie within
+The placement value (0.1843 fF/um, 0.4331 ohm/um) lies within 0.46% of the
+extraction over 2,206,838 um of routed wire, and the layer sums lie within
 0.01% of the merged extraction. The estimate's wire capacitance over all
-nets is 443.5 pF against 438.6 pF extracted (+1.11%). The WNS on
-global-route estimates is +0.308 ns against +0.382 ns extracted, 0.073 ns
+nets is 441.5 pF against 438.0 pF extracted (+0.79%). The WNS on
+global-route estimates is +0.571 ns against +0.641 ns extracted, 0.070 ns
 apart. The estimate is taken on the final routed netlist, after the ECO,
 from the guides that the ECO's route followed.
 
@@ -102,11 +99,17 @@ The estimate is pessimistic on short nets. It routes between the centres
 of 7.2 um GCells and adds a wire from each pin to its GCell's centre. On
 run 29's top, nets under 2 fF extracted read 1.5 to 2.2 times their
 extraction, while the layer values, fitted to each layer's total, read
-nets of 16 fF and over about 4% low. In release 1.2 the estimator's step
-update, 42 cells of short nets, reads 0.446 ns on the estimate and
-0.851 ns extracted. The 0.073 ns above holds only
-because the multiplier's path, which agrees, is the worst on both
-(Design Review, finding C-21).
+nets of 16 fF and over about 4% low. The router has no setting for the
+GCell size, so the flow does not correct single nets. Instead the
+global-route stage repairs setup to 0.65 ns on its estimate, the ECO's
+target of 0.8 ns less the 0.15 ns of this target, so that the paths which
+the estimate reads low carry the more slack (section 2). On release 1.3
+the estimator's step update, 42 cells of short nets, reads 0.73 ns on the
+estimate and 1.07 ns extracted, and the extracted worst path
+(``scaled_word[19]``) reads 0.87 ns on the estimate and 0.64 ns
+extracted. The WNS agree within 0.070 ns because the estimate's worst path
+(``data_sum[15]``, 0.57 ns) lies within 0.14 ns of its extraction (Design
+Review, finding C-21).
 
 1.4 Values of One Set for Both Levels
 -------------------------------------
@@ -128,7 +131,7 @@ that stage to sign-off (stage WNS less sign-off WNS) must stay inside the
 same margin. The margins are derived in the Specification, section 3.1, and
 the margin script (``scripts/stage_margins.tcl``) reads each stage's
 summary and the sign-off report of the same layout. The table below gives
-run 24's figures in ns.
+release 1.3's figures in ns (the partition's layout is release 1.1's).
 
 ===========  ============  =========  =========  ========  ======  ==========
 Level        Stage         Stage WNS  Sign-off   Loss      Margin  Result
@@ -136,9 +139,9 @@ Level        Stage         Stage WNS  Sign-off   Loss      Margin  Result
 fsc_antenna  placement     +1.07      +1.671     -0.601    0.87    met
 fsc_antenna  clock tree    +1.66      +1.671     -0.011    0.44    met
 fsc_antenna  global route  +1.67      +1.671     -0.001    0.26    met
-fsc_top      placement     +0.89      +0.382     +0.508    0.87    met
-fsc_top      clock tree    +0.66      +0.382     +0.278    0.44    met
-fsc_top      global route  +0.32      +0.382     -0.062    0.26    met
+fsc_top      placement     +0.89      +0.641     +0.249    0.87    met
+fsc_top      clock tree    +0.71      +0.641     +0.069    0.44    met
+fsc_top      global route  +0.58      +0.641     -0.061    0.26    met
 ===========  ============  =========  =========  ========  ======  ==========
 
 At the top, placement repairs setup with sizing and pin swaps only, twice,
@@ -153,16 +156,17 @@ paths in earlier runs, and the legalized result was worse.
 
 The global-route stage repairs on its first route, routes the repaired
 design in full, and repairs once more on that route by sizing, pin swaps
-and delay cells, routing only the nets that this last repair touched. The
-full route moved setup from the margin to -0.60 ns in run 24, and four
-cells sized up brought it to +0.32 ns. Before, the stage ended on its full
-route (run 21: +0.26 ns; trials 22a and 22b: +0.08 and -0.16 ns). Keeping
-the first repair's own routes instead crowded TopMetal1 at the SRAM column,
-and the detailed route did not converge (design review, finding C-11).
+and delay cells, routing only the nets that this last repair touched.
+Keeping the first repair's own routes instead crowded TopMetal1 at the
+SRAM column, and the detailed route did not converge (design review,
+finding C-11). Both repairs aim at 0.65 ns, above the stage's margin of
+0.26 ns, for the correlation of the post-route WNS (section 1.3). On
+release 1.3 they found 49 and 17 endpoints under that target, stopped
+short of it (RSZ-0062), and the stage ended at +0.58 ns.
 
-The global route's last estimate still leaves pins over the flow's slew
-and load limits (up to 2.26 ns of slew on the Booth rows), which the ECO
-repairs on the extraction. The ECO sizes every path under 0.8 ns on its
-extraction; it started at +0.43 ns in run 24, and finish read +0.38 ns on
-its own extraction, against sign-off's +0.382 ns.
+The global-route stage then repairs slew and load on its last route and
+again after the antenna diodes, and stops on any data pin over the flow's
+limits; release 1.3 ends the stage with none. The ECO sizes every path
+under 0.8 ns on its extraction; it started at +0.41 ns on release 1.3, and
+sign-off reads +0.641 ns.
 

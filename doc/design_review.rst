@@ -405,8 +405,10 @@ gave byte for byte. The fixes of C-12, C-13 and C-15 change the layout.
 They were built into runs 26 and 27, which did not pass (run record
 ``25_release``), and run 27 raised C-20. Run 29 built all four fixes at
 commit 355a0fa and passed the top's sign-off, but one own check failed on
-its layout (C-21), so they are not released and not on main (run record
-``29_release``). Their flow is ``runs/29_flow.patch``.
+its layout (C-21; run record ``29_release``). Run 31 added the fix of
+C-21, and run 32 is ``make release`` of release 1.3 at commit 8b86cea,
+which holds the fixes of C-12, C-13, C-15, C-20 and C-21 (run record
+``31_release``).
 
 .. list-table::
    :header-rows: 1
@@ -431,8 +433,8 @@ its layout (C-21), so they are not released and not on main (run record
        second session, removes only the wires of the nets that its edits
        touched and of the clock trunk's 20 non-default-rule nets, and
        logs both counts.
-     - runs 29 and 30 (not released): 511 of 38,796 nets routed again, 37,616 kept
-       their wires, 0 routing markers, SIGNOFF PASS (open on C-21)
+     - run 32, release 1.3: 431 of 38,760 nets routed again, 37,627 kept
+       their wires, 0 routing markers, SIGNOFF PASS (met)
    * - C-13
      - The flat skew over ``core_clk`` flops was reached only in the ECO,
        which moved top flops to earlier leaves and delayed the partition
@@ -447,9 +449,8 @@ its layout (C-21), so they are not released and not on main (run record
        its estimate against 0.45 ns (0.7 ns less a stage margin of
        0.25 ns), and the detailed route checks it on extraction against
        0.7 ns. The ECO changes clock nets only to repair clock slew.
-     - runs 29 and 30 (not released): flat skew 0.365 ns after the tree, 0.546 ns
-       after the detailed route, 0.577 ns at sign-off; release 1.2 keeps
-       release 1.1's tree (open on C-21)
+     - run 32, release 1.3: flat skew 0.365 ns after the tree, 0.568 ns
+       after the detailed route, 0.574 ns at sign-off (met)
    * - C-14
      - The global route's overflow check read the congestion report and
        counted a missing report as no overflow, and allowed 20. In runs
@@ -474,9 +475,8 @@ its layout (C-21), so they are not released and not on main (run record
        flow's limits. Scan stitching seats every SRAM input driver within
        100 um of both chain neighbours. The ECO repairs at the flow's own
        limits with the antenna diodes taken off their nets.
-     - runs 29 and 30 (not released): 0 data pins over the limits after the global
-       route, longest hop 79 um, 123 ECO cells new and 121 resized (open
-       on C-21)
+     - run 32, release 1.3: 0 data pins over the limits after the global
+       route, longest hop 79 um, 127 ECO cells new and 91 resized (met)
    * - C-16
      - The top's Liberty view gave a largest ``core_clk`` latency of
        3.031 ns at slow, 0.12 ns below the flat check's 3.155 ns.
@@ -532,10 +532,8 @@ its layout (C-21), so they are not released and not on main (run record
      - major
      - ``mend_hold`` gave each delay cell and its net one stem, and
        ``insert_buffer`` appends a number to each. The net now takes a stem
-       of its own (``hold_mend_net_``). Release 1.2 keeps the old names,
-       which do not meet in its netlist.
-     - runs 29 and 30 (not released): SIGNOFF PASS with the new names; the fix
-       is in ``runs/29_flow.patch`` (open on C-21)
+       of its own (``hold_mend_net_``).
+     - run 32, release 1.3: SIGNOFF PASS with the new names (met)
    * - C-21
      - With the fixes of C-12, C-13 and C-15, the post-route WNS on
        global-route estimates read 0.452 ns against 0.675 ns extracted
@@ -545,10 +543,14 @@ its layout (C-21), so they are not released and not on main (run record
        once the multiplier's path was lifted. Release 1.2 holds the same
        path 0.405 ns pessimistic, behind a worst path that agrees.
      - major
-     - Cause traced, not fixed. The estimate routes between the centres of
-       7.2 um GCells and adds a wire from each pin to its GCell's centre,
-       so nets under 2 fF extracted read 1.5 to 2.2 times their
-       extraction. The layer values are fitted to each layer's total and
-       cannot remove a fixed excess for each net. The placement estimate
-       reads 0.681 ns on the same netlist.
-     - runs 29 and 30, correlation script (open)
+     - The estimate routes between the centres of 7.2 um GCells and adds
+       a wire from each pin to its GCell's centre, so nets under 2 fF
+       extracted read 1.5 to 2.2 times their extraction. The router has
+       no setting for the GCell size, and the layer values, held to each
+       layer's total within 5%, cannot remove a fixed excess for each
+       net. Repair on global-route parasitics therefore aims at the ECO's
+       0.8 ns less the 0.15 ns of the target, 0.65 ns, so that the paths
+       that the estimate reads low carry more slack. Single paths still
+       read up to 0.34 ns low and 0.23 ns high.
+     - run 32, release 1.3: 0.571 ns on estimates against 0.641 ns
+       extracted, 0.070 ns apart (met on the WNS; single paths listed)

@@ -12,7 +12,7 @@ reached sign-off, where the top failed. Neither is released, commits
 49bfc63 and e9a5f5b are not on main, and their flow, with the fix of
 run 27's failure (commit 82c81a8), was kept against main as
 ``27_flow.patch``, since replaced by ``29_flow.patch`` (run record
-``29_release``). The runs shared the
+``29_release``), which release 1.3 applied (run record ``31_release``). The runs shared the
 machine with each other and with stage trials, so wall times are longer
 than on an idle machine.
 

@@ -14,7 +14,10 @@ post-route WNS from estimates, fails on this layout (finding C-21 of the
 Design Review, section 5). The flow is kept against main as
 ``29_flow.patch``, which replaces ``27_flow.patch``. It was written by
 ``git diff 80b1eca e014037 -- flow scripts doc/specification.rst`` and
-applies to main with ``git apply``. Commit e014037 is 355a0fa with the
+applied to main with ``git apply``. Release 1.3 took the same flow onto
+main as commits 889f0c1 and d7c2048, with one change for C-21, and the
+patch was then removed (run record ``31_release``). Commit e014037 is
+355a0fa with the
 tree stage's slow-arrival read and round-column path each written once.
 Run 29's tree stage, rerun with it at 12 threads, gave a byte-identical
 ``5_cts.odb``, and the detailed route's flat skew report read the same.

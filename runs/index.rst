@@ -60,6 +60,9 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 29     fsc_top      sign-off     +0.675       0.00      +0.048     0           0          39,235      `29_release.rst`_
 30     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `29_release.rst`_
 30     fsc_top      sign-off     +0.675       0.00      +0.048     0           0          39,235      `29_release.rst`_
+31     fsc_top      sign-off     +0.641       0.00      +0.050     0           0          39,207      `31_release.rst`_
+32     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `31_release.rst`_
+32     fsc_top      sign-off     +0.641       0.00      +0.050     0           0          39,207      `31_release.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -98,7 +101,11 @@ Run 29 built the same flow with the naming fix at commit 355a0fa, from run
 25's partition and top floorplan, and recorded its top's sign-off; one own
 check failed on it (finding C-21). Run 30 is ``make release``
 of that flow from an empty build (commit f34260e), which reproduced run
-29 and failed on the same own check.
+29 and failed on the same own check. Run 31 added global-route repair to
+0.65 ns (finding C-21) and built the top again from the global route of
+run 29's copy, at commit 1ea0231, and recorded its top's sign-off. Run 32
+is ``make release`` of release 1.3 from an empty build (commit 8b86cea),
+which reproduced run 31.
 Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
@@ -119,6 +126,7 @@ database.
 .. _23_closure.rst: 23_closure.rst
 .. _25_release.rst: 25_release.rst
 .. _29_release.rst: 29_release.rst
+.. _31_release.rst: 31_release.rst
 
 The RC correlation and stage-margin figures of the signed-off partition are
 in `08_correlation.rst`_.
@@ -132,6 +140,6 @@ The placed partition (SRAMs along the north edge, pins on the west, east and
 south edges) is ``fsc_antenna_place.png``, and the placed top (four partitions
 along the west side, SRAM pairs against the east edge) is
 ``fsc_top_place.png``; the routed partition of run 5 is
-``fsc_antenna_final.png``, and the routed top of run 25 (release 1.2) is
-``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 25
+``fsc_antenna_final.png``, and the routed top of run 32 (release 1.3) is
+``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 32
 by ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

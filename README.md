@@ -13,72 +13,76 @@ host link.
 
 ![Routed top level](runs/fsc_top_final.png)
 
-The picture is the routed top of release 1.2 (run 25, `runs/index.rst`):
+The picture is the routed top of release 1.3 (run 32, `runs/index.rst`):
 the four partitions along the west side, the top's logic column, and the
 SRAM pairs against the east edge with their channels.
 
-## Release 1.2: signed off
+## Release 1.3: signed off
 
-Release 1.2 is commit be1d718. Its figures come from run 25, one `make
-release` with 12 threads at that commit, in a clean clone of main with an
-empty build folder and an empty home folder, which nothing changed while
-it ran (`runs/25_release.rst`). It exited 0: SIGNOFF PASS at both levels,
-every own check of both levels passing, the release bars of both levels,
-and `make handoff` with all 85 read-back items passing and a manifest that
-reads "tree clean". The release guard closed the run with "still at
-commit be1d718..., clone clean".
+Release 1.3 is commit 8b86cea. Its figures come from run 32, one `make
+release` with 12 threads at that commit, in a clean clone with an empty
+build folder and an empty home folder, which nothing changed while it ran
+(`runs/31_release.rst`). It exited 0: SIGNOFF PASS at both levels, the
+record included, every own check of both levels passing, the release bars
+of both levels, and `make handoff` with all 85 read-back items
+passing and a manifest that reads "tree clean". The release guard closed
+the run with "still at commit 8b86cea..., clone clean".
 
-Release 1.2 holds the hand-off review's fixes that leave the layout alone
-(Design Review, section 5), on release 1.1's flow. Its top netlist and DEF
-equal release 1.1's byte for byte, so every layout figure below is release
-1.1's, measured again.
+Release 1.3 adds the fixes of the hand-off review's findings that change
+the top's layout (Design Review, section 5) to release 1.2. The partition
+is release 1.2's.
 
-- C-14: every global route of both levels reads its overflow from the
-  router's own final congestion table, stops on a missing or unreadable
-  figure, and allows no overflow before detailed routing.
-- C-16: the flat check gives the nominal `core_clk` latency as the top's
-  Liberty view does (2.949 ns at slow, 1.456 ns at fast), and the hand-off
-  read-back holds the view to it within 0.02 ns. The chip's tree must be
-  balanced to the view's rising-edge `max_clock_tree_path` (Integration
-  Notes, section 3).
-- C-17: stage stamps hash contents only. A second clone at another path,
-  given a copy of run 27's build and a changed ECO script, reran only the
-  top's ECO and what follows it.
-- C-18: `make release` logs to `build/logs/release.log` and fails when the
-  clone has changes at its start or has moved or changed at its end.
-- C-19: the top's Metal5 fit rises with crowding in the channels between
-  the SRAMs, where each wire's coupling to its neighbouring tracks grows
-  (traced on runs 18, 21 and 24).
+- C-12: the ECO keeps every wire that its edits do not touch. It routed
+  431 of 38,760 signal nets again, 37,627 kept the routing stage's wires,
+  and no routing marker remained (release 1.2: every wire removed).
+- C-13: the tree stage balances the tree. The flat skew at the slow corner
+  is 0.365 ns after the tree (bound 0.45 ns), 0.568 ns after the detailed
+  route and 0.574 ns at sign-off (release 1.2: 0.289, 0.741 and 0.627 ns).
+  The ECO changes clock nets only by 15 buffers for far sinks.
+- C-15: no data pin is over the flow's slew or load limit after the global
+  route (release 1.2: 45 and 29), the longest scan hop at an SRAM input
+  driver is 79 um (was 349 um), and the ECO works at the flow's own
+  limits, with 127 cells new and 91 resized.
+- C-20: each hold delay cell's net takes a stem of its own, and Yosys
+  reads the netlist.
+- C-21: the post-route WNS on global-route estimates is 0.571 ns against
+  0.641 ns extracted, 0.070 ns apart. The estimate reads short nets at
+  about twice their extraction, which no setting of the installed router
+  changes, so the global-route stage now repairs setup to 0.65 ns (the
+  ECO's 0.8 ns less this target's 0.15 ns) and the paths that the
+  estimate reads low carry more slack. Single paths still read up to
+  0.34 ns low and 0.23 ns high (Weaknesses below).
 
-Main after commit be1d718 differs from the release in documents, run
-records, the unapplied flow patch of run 29, and one change to the
-correlation check, which now also prints each layer's capacitance per um
-by region.
+Release 1.2's fixes of C-14 and C-16 to C-19 stay as they were: every
+global route stops on a missing or non-zero overflow figure, the hand-off
+read-back holds the top's Liberty view to the flat check's nominal latency
+within 0.02 ns, stage stamps hash contents only, `make release` fails on a
+clone that changes, and the Metal5 fit follows the crowding of the SRAM
+channels. Main after commit 8b86cea differs from the release in documents
+only.
 
-| Target | Specification | Measured (run 25, commit be1d718) | Source |
+| Target | Specification | Measured (run 32, commit 8b86cea) | Source |
 |---|---|---|---|
-| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.671 ns; top +0.382 ns (func), +6.662 ns (shift); flat +0.382 ns | sign-off, own flat timing |
+| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.671 ns; top +0.641 ns (func), +6.665 ns (shift); flat +0.641 ns | sign-off, own flat timing |
 | Hold (slow and fast) | >= 0 | partition +0.073 ns; top +0.050 ns (fast); flat +0.050 ns (fast), +0.118 ns (slow) | sign-off, own flat timing |
-| Skew over flops, both levels | 0.7 ns | 0.627 ns slow, 0.401 ns fast (flat) | own flat timing |
-| Insertion delay to flops and SRAMs | 5.1 ns | 3.155 ns slow at most (flat); nominal latency 2.949 ns | own flat timing |
-| Static IR drop | 2% top, 1% partition | top 0.27%, partition 0.050% | sign-off |
+| Skew over flops, both levels | 0.7 ns | 0.574 ns slow, 0.254 ns fast (flat) | own flat timing |
+| Insertion delay to flops and SRAMs | 5.1 ns | 2.992 ns slow at most (flat); nominal latency 2.793 ns | own flat timing |
+| Static IR drop | 2% top, 1% partition | top 0.26%, partition 0.050% | sign-off |
 | Throughput | 100% | 100% | bench `test=workload` |
 | Pin-to-sum latency | at most 14 + D cycles | 12 cycles at D = 0 | bench `test=workload` |
 | Estimation iteration | at most 10,240 cycles | 8,004 cycles | bench `test=workload` |
-| Placed cells | about 77,000 (15,000 a partition, top corrected to about 39,400) | 103,384: 16,049 a partition, 39,188 in the top; top synthesis 37,753 | sign-off |
+| Placed cells | about 77,000 (15,000 a partition, top corrected to about 39,400) | 103,403: 16,049 a partition, 39,207 in the top; top synthesis 37,753 | sign-off |
 | Partition utilization | 52% | 51.4% | own utilization check, sign-off |
 | Die outline (goal) | top 5,916,800 um2, partition 827,820 um2 | 3,440 x 1,720 um and 2,190 x 378 um | sign-off `goals` |
-| Per-layer wire R and C | within 5% of OpenRCX | partition within 1.1% on every layer; top within 2.5% on every layer; estimated wire capacitance -0.57% and +1.11% | own correlation check |
-| Post-route WNS from estimates | within 0.15 ns of extracted | partition 0.000 ns; top 0.073 ns (the unreleased flow of runs 29 and 30: 0.223 ns, C-21 open) | own correlation check |
-| Stage margins (setup at slow) | placement 0.87, tree 0.44, global route 0.26 ns | partition +1.07, +1.66, +1.67 ns; top +0.89, +0.66, +0.32 ns; every loss inside its margin (top 0.508, 0.278, -0.062 ns) | own margin check |
+| Per-layer wire R and C | within 5% of OpenRCX | partition within 1.1% on every layer; top within 2.4% on every layer; estimated wire capacitance -0.57% and +0.79% | own correlation check |
+| Post-route WNS from estimates | within 0.15 ns of extracted | partition 0.000 ns; top 0.070 ns | own correlation check |
+| Stage margins (setup at slow) | placement 0.87, tree 0.44, global route 0.26 ns | partition +1.07, +1.66, +1.67 ns; top +0.89, +0.71, +0.58 ns; every loss inside its margin (top 0.249, 0.069, -0.061 ns) | own margin check |
 | Coverage | 90% lines and branches | top 96.6% / 95.4% | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | sign-off |
-| Power (estimate) | none stated | top 160.7 mW with each partition's 26.9 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
+| Power (estimate) | none stated | top 161.0 mW with each partition's 26.9 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
 
-Every target in the table is met by release 1.2 (run 25). What stays open is the
-flow that fixes C-12, C-13, C-15 and C-20, which is not released because
-its layout misses the correlation target (C-21). That flow is described
-under Open below.
+Every target in the table is met by release 1.3 (run 32). What stays open
+is listed below.
 
 `TAPS` is 4. A first Yosys synthesis of the partition counted 8,507, 12,903
 and 14,425 cells at 2, 4 and 6 taps; at 4 taps the placed partition holds
@@ -86,74 +90,29 @@ about 16,000 cells, so 4 comes nearest 15,000. The top's planned 17,000
 cells were an estimate; the Specification, section 5, gives its measured
 synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
 
-### Open: the flow's fixes of C-12, C-13, C-15 and C-20
-
-The fixes of the findings that change the layout are built and pass the
-top's sign-off, but they are not in release 1.2 or on main, because one
-own check fails on their layout (C-21). Their flow is kept against main
-as `runs/29_flow.patch`, which no target applies (`runs/29_release.rst`).
-
-Run 29 built that flow at commit 355a0fa (branch `rel13`, 12 threads)
-from release 1.2's partition and top floorplan. `signoff run --record`
-gave SIGNOFF PASS for the top, with setup +0.675 ns and hold +0.048 ns.
-
-- C-12: the ECO routed 511 of 38,796 nets again, 37,616 kept the routing
-  stage's wires, and no routing marker remained (release 1.2: every wire
-  removed).
-- C-13: the flat skew was 0.365 ns after the tree (bound 0.45 ns), 0.546 ns
-  after the detailed route and 0.577 ns at sign-off (release 1.2: 0.289,
-  0.741 and 0.627 ns). The ECO changed clock nets only by 15 buffers for
-  far sinks.
-- C-15: no data pin stood over the flow's limits after the global route
-  (release 1.2: 45 over the slew limit and 29 over the load limit), the
-  longest scan hop at an SRAM input driver was 79 um (was 349 um), and
-  the ECO worked at the flow's own limits, with 123 cells new and 121
-  resized.
-- C-20: the hold delay cells' nets take a stem of their own, and Yosys
-  reads the netlist.
-- C-21: the post-route WNS on global-route estimates read 0.452 ns
-  against 0.675 ns extracted, 0.223 ns apart against the 0.15 ns target.
-  The estimate routes between the centres of 7.2 um GCells and adds a wire
-  from each pin to its GCell's centre, so nets under 1 fF read 2.2
-  times their extraction. The estimator's step update, 42 cells of short nets,
-  is 0.325 ns pessimistic and is the estimate's worst path on this layout.
-  No fix was tried.
-
-Run 30 was `make release` at commit f34260e (the flow with run 29's
-record) in a clean clone with an empty build folder and an empty home
-folder, 12 threads, 101 minutes. It reproduced run 29's top netlist and
-DEF byte for byte, gave SIGNOFF PASS at both levels with the record,
-passed both release bars and all 85 hand-off read-back items (manifest
-"tree clean"), and failed only the own check of C-21, so it exited 2 and
-no release 1.3 was made. Neither commit is on main.
-
 ### Weaknesses known and not closed
 
-- The flat skew is 0.627 ns at the slow corner against its 0.7 ns limit,
-  and is reached in the ECO (C-13 above).
-- The global-route estimate is pessimistic on paths of short nets: the
-  estimator's step update reads 0.446 ns on it and 0.851 ns extracted in
-  release 1.2. The correlation target holds because the worst path on
-  both is the multiplier's, which agrees within 0.073 ns (C-21 above).
-- The ECO routes every signal net again from its guides, and checks the
-  result with `check_drc` (C-12 above).
-- Pins over the flow's slew and load limits remain after the global
-  route's last repair, up to 2.26 ns of slew on the Booth rows; the ECO
-  repairs them on extracted parasitics with the limits eased to 1.5 ns,
-  0.3 pF and a fanout of 1000 (C-4, C-15 above).
-- The ECO buffers the far loads of scan flops that drive SRAM inputs
-  (four in runs 24 and 25), after the chains have been stitched and
-  routed (C-15 above).
-- `mend_hold` names each hold delay cell and its net with one stem, and
-  `insert_buffer` numbers both, so a cell can take the name of an older
-  net (run 27). Release 1.2's names do not meet, and sign-off reads its
-  netlist; the fix is in `runs/29_flow.patch`.
+- The global-route estimate reads short nets at about twice their
+  extraction and long nets a few per cent low. On release 1.3 the
+  estimator's step update reads 0.73 ns on it against 1.07 ns extracted,
+  and the extracted worst path (`scaled_word[19]`) 0.87 ns against
+  0.64 ns. The WNS agree within 0.070 ns because the global-route stage
+  repairs to 0.65 ns; a layout whose worst paths on the two parasitics
+  lie further apart would fail the check again (C-21).
+- The global-route repair stops short of its 0.65 ns target on some
+  endpoints (RSZ-0062); the stage ends at +0.58 ns, above its margin.
+- The ECO makes SRAM input drivers with a load over 200 um away drive 4
+  (74 on release 1.3) and buffers 3 far load groups. That repair belongs
+  to the global-route stage, where the layout would change.
+- The global-route stage ends in a second session, because repair in the
+  first stops with EST-0104 (inconsistent parasitics state) after the
+  antenna repair. The cause is not traced. The stage's two electrical
+  repair loops, before and after the diodes, stay apart.
 - The routing stage places its partition boundary diodes before its own
   repair, and the ECO adds diodes beside the gates that repair put on
-  partition outputs later (finding C-8).
+  partition outputs later (finding C-8; 81 on release 1.3).
 - The top's Metal5 fit follows the crowding of the SRAM channels (C-19).
-  It reads -2.46% against the 5% limit; about 0.06 more neighbour-track
-  occupancy would take it over.
+  It reads -0.23% against the 5% limit on release 1.3.
 - Mutants that survive: three at the top and four in the partition. Two of
   the top's are caught by checks in the unit benches (the top bench may not
   reach inside the design); the third (the estimator's write data while no
@@ -165,7 +124,9 @@ no release 1.3 was made. Neither commit is on main.
   and pass on the design. Sign-off's own count still lists them, since it
   runs the top bench.
 
-Release 1.1 (commit 9f92af8, run 24) is described in
+Release 1.2 (commit be1d718, run 25) is described in
+`runs/25_release.rst`, the flow of runs 29 and 30 that release 1.3 builds
+on in `runs/29_release.rst`, release 1.1 (commit 9f92af8, run 24) in
 `runs/23_closure.rst`, and release 1.0 (commit 7324049, run 21) in
 `runs/18_release.rst`.
 
@@ -218,11 +179,11 @@ placement with its gate, the top's synthesis, `signoff run --early` at both
 levels and the floorplan check. `.ci/run` installs what it needs and calls
 it. `make signoff` rebuilds both levels and runs the full sign-off and the
 own checks of both levels, outside CI; at 12 threads it took about
-97 minutes from an empty build on a shared machine (run 25), and it writes each step's
+86 minutes from an empty build (run 32), and it writes each step's
 wall time to `build/wall_times.txt`. `make handoff` then builds the
 hand-off views of both levels with a manifest and reads each one back
 (Integration Notes, section 9). `make release` runs `make signoff`, the
 release bars of both levels and `make handoff` in turn, and logs the
-whole run to `build/logs/release.log`; run 25 took 108 minutes. Start it
+whole run to `build/logs/release.log`; run 32 took 99 minutes. Start it
 in a clean clone with an empty build folder, and leave the clone alone
 until it ends.
