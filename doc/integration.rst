@@ -131,8 +131,16 @@ edge, which clocks no register in the block. The ``core_clk`` minimum
 partitions' clock pins (0.929 to 0.935 ns early and 1.027 to 1.033 ns
 late, with the pin's driving cell and the derates), and well below the
 top's earliest register, an SRAM clock at 1.640 ns late. It therefore
-appears to end at the partitions' pins rather than at the sinks inside
-them; this was read, not traced. The
+ends at the partitions' pins rather than at the sinks inside them. The
+public OpenSTA source of the model writer takes the arrival at each
+register's or macro's clock pin and leaves out a macro's own clock tree
+arcs, which matches these figures; the source of the installed build was
+not read. Where the chip needs the earliest sink, it is a partition SRAM
+clock: the top view's minimum plus the partition view's own
+``min_clock_tree_path`` rise (0.512, 0.331 and 0.231 ns) gives 1.459 ns at
+slow, 0.946 ns at typical and 0.664 ns at fast. These sums are of two
+views' values and were not measured flat. The maximum is not affected:
+the partitions' latest sinks lie below the top's latest flop. The
 flat insertion delay lies 0.199 ns above the view's rise value at the slow
 corner, as listed below.
 
@@ -420,9 +428,10 @@ chip integration.
      - README, Release 1.3
    * - Minimum clock latency in the view
      - The top view's ``min_clock_tree_path`` for ``core_clk`` (0.947 ns
-       at slow) appears to end at the partitions' clock pins (section 3).
-       A chip that uses it for hold at the block's ports sees an earlier
-       clock than any register inside.
+       at slow) ends at the partitions' clock pins (section 3), about
+       0.51 ns before the earliest sink inside them (1.459 ns, the sum of
+       the two views' values). The view is written by the installed tool
+       and is not edited.
      - this chapter, section 3
    * - Hand-off views
      - ``make handoff`` in run 32 wrote 32 files with their manifest,

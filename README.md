@@ -108,6 +108,10 @@ synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
   first stops with EST-0104 (inconsistent parasitics state) after the
   antenna repair. The cause is not traced. The stage's two electrical
   repair loops, before and after the diodes, stay apart.
+- The top's Liberty view gives a `core_clk` `min_clock_tree_path` of
+  0.947 ns at slow, the arrival at the partitions' clock pins; the
+  earliest sink inside them is about 1.459 ns (Integration Notes,
+  sections 3 and 11).
 - The routing stage places its partition boundary diodes before its own
   repair, and the ECO adds diodes beside the gates that repair put on
   partition outputs later (finding C-8; 81 on release 1.3).
