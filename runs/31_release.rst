@@ -238,5 +238,33 @@ to about 10 s.
   200 um away (74 made drive 4 and 3 load groups buffered), a repair that
   belongs to the global-route stage (``29_release.rst``, section 6).
 - The second session of the global-route stage still works round EST-0104
-  rather than mending it, and the stage's two electrical repair loops stay
-  apart.
+  (section 7), and the stage's two electrical repair loops stay apart.
+
+7 EST-0104 Traced
+=================
+
+After release 1.3 the stop that sends the global-route stage's last
+repair to a session of its own was reproduced and traced. A copy of
+``flow/fsc_top/route.tcl`` with trial lines after the antenna check, not
+committed, ran the global-route stage on run 32's tree database at 12
+threads::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    EXP repair_design right after the antenna repair: rc 1: EST-0104
+    EXP repair_design after estimate_parasitics -global_routing: rc 1: EST-0104
+    EXP repair_design inside an incremental route: rc 1: EST-0104
+
+and in a second trial::
+
+    EXP repair_design after estimates by placement, then global route: rc 0:
+
+The antenna repair connects its diodes outside the estimator's incremental
+session, so the nets it touched stay on the estimator's list of invalid
+parasitics. Each repair command opens a guard that stops on a non-empty
+list (``IncrementalParasiticsGuard`` in OpenROAD's public source). The
+global-route estimate does not empty the list in the installed build; the
+placement estimate does, and the global-route estimate after it gives the
+repair the parasitics it should use. A fresh session starts with an empty
+list, which is why the flow's second session works. Replacing that session
+by the two estimates changes the stage's steps, so it is left for a later
+release, which must sign off again.

@@ -106,7 +106,10 @@ synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
   to the global-route stage, where the layout would change.
 - The global-route stage ends in a second session, because repair in the
   first stops with EST-0104 (inconsistent parasitics state) after the
-  antenna repair. The cause is not traced. The stage's two electrical
+  antenna repair. The cause is traced (`runs/31_release.rst`, section 7):
+  the diodes' nets stay on the estimator's invalid list, which a placement
+  estimate empties and a global-route estimate does not. The mend changes
+  the stage and is left for a later release. The stage's two electrical
   repair loops, before and after the diodes, stay apart.
 - The top's Liberty view gives a `core_clk` `min_clock_tree_path` of
   0.947 ns at slow, the arrival at the partitions' clock pins; the
