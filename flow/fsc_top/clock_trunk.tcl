@@ -548,6 +548,8 @@ proc column_west {boxes y0 y1} {
     return $west
 }
 
+# Disconnects iterms and removes every cell named prefix_* with its output
+# net: a feed chain round the column, or an SRAM clock branch.
 proc remove_chain {prefix iterms} {
     set block [ord::get_db_block]
     foreach iterm $iterms {
@@ -755,28 +757,13 @@ proc build_sram_branches {tap_net tap_xy macro_pins master_name target tolerance
             set per_buffer [expr {max(0.02, ($arrival - $tap_arrival) / $count)}]
             set change [expr {int(round($miss / $per_buffer))}]
             if {abs($miss) <= $tolerance || $change == 0 || $count + $change < 1} break
-            remove_sram_branch $label $pins
+            remove_chain sram_clock_$label $pins
             incr count $change
         }
         lappend lines [format "%s: %d buffers, slow late arrival %.3f ns, target %.3f ns" \
             $name $count $arrival $target]
     }
     return $lines
-}
-
-proc remove_sram_branch {label pins} {
-    set block [ord::get_db_block]
-    foreach iterm $pins {
-        $iterm disconnect
-    }
-    foreach inst [$block getInsts] {
-        if {![string match sram_clock_${label}_* [$inst getName]]} continue
-        set net [[$inst findITerm X] getNet]
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-            odb::dbNet_destroy $net
-        }
-    }
 }
 
 # ============================================================================
