@@ -268,3 +268,17 @@ repair the parasitics it should use. A fresh session starts with an empty
 list, which is why the flow's second session works. Replacing that session
 by the two estimates changes the stage's steps, so it is left for a later
 release, which must sign off again.
+
+8 Run 33: One Procedure for Both Removals
+=========================================
+
+A reading of the flow after release 1.3 found ``remove_sram_branch`` in
+``flow/fsc_top/clock_trunk.tcl`` to be a copy of ``remove_chain`` with
+the prefix ``sram_clock_<label>``. Commit 1dc8324 removes the copy and
+calls ``remove_chain``. Run 33 ran ``top-final`` at that commit, 12
+threads, on a copy of run 32's build; the stamps reused the partition and
+the top to placement, and the top was built again from the tree in about
+26 minutes. ``5_cts.odb``, ``6_1_grt.odb``, ``6_final.v`` and
+``6_final.def`` equal run 32's byte for byte, and so does the tree's flat
+clock report. Sign-off and the own checks were not run again, since their
+inputs are the same files.

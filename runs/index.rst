@@ -63,6 +63,7 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 31     fsc_top      sign-off     +0.641       0.00      +0.050     0           0          39,207      `31_release.rst`_
 32     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `31_release.rst`_
 32     fsc_top      sign-off     +0.641       0.00      +0.050     0           0          39,207      `31_release.rst`_
+33     fsc_top      sign-off     +0.641       0.00      +0.050     0           0          39,207      `31_release.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -105,7 +106,10 @@ of that flow from an empty build (commit f34260e), which reproduced run
 0.65 ns (finding C-21) and built the top again from the global route of
 run 29's copy, at commit 1ea0231, and recorded its top's sign-off. Run 32
 is ``make release`` of release 1.3 from an empty build (commit 8b86cea),
-which reproduced run 31.
+which reproduced run 31. Run 33 built the top again from the tree at
+commit 1dc8324 on a copy of run 32's build, and its tree and global-route
+databases, netlist and DEF equal run 32's byte for byte, so its row
+repeats run 32's sign-off figures; sign-off was not run on it again.
 Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed

@@ -59,7 +59,10 @@ read-back holds the top's Liberty view to the flat check's nominal latency
 within 0.02 ns, stage stamps hash contents only, `make release` fails on a
 clone that changes, and the Metal5 fit follows the crowding of the SRAM
 channels. Main after commit 8b86cea differs from the release in documents
-only.
+and in commit 1dc8324, which replaces a copy of a procedure in the tree
+script by a call; run 33 built the top again from the tree with it and
+gave the release's tree database, global-route database, netlist and DEF
+byte for byte.
 
 | Target | Specification | Measured (run 32, commit 8b86cea) | Source |
 |---|---|---|---|
