@@ -126,20 +126,22 @@ per antenna: FFT, 8 stages of 134 cycles                     4 x 1,072    4,288
 per antenna: accumulation of 256 bins                        4 x 261      1,044
 per antenna: fit read of 256 bins                            4 x 263      1,052
 antenna changes and snapshot load waits                      9            9
-fit of the last antenna (normalization and two CORDICs)      42           42
+fit of the last antenna (normalization and two CORDICs)      42 typical   42
 update: sums, two means, 8 writes                            66           66
 ``iteration_done`` after the last write                      1            1
 total                                                                     7,964
 ===========================================================  ===========  ========
 
-The requirement bounds an iteration at 10,240 cycles, so the schedule keeps
-a margin of 2,276 cycles (22%). The measured total is 7,964 to 7,974 cycles
-over the unit testbench cases with four antennas; writes held by
-``est_wr_ready`` add to it. From one ``iteration_done`` to the next is 8,000
-to 8,008 cycles, which includes the 32-cycle settling gap. The first snapshot
-is loaded into ``u_work0`` during the sum's stage 7, and every later one into
-the other working bank during the previous antenna's accumulation and fit, so
-only about two cycles per antenna are spent waiting for a load.
+The fit normalizes its two sums one shift a cycle, 0 to 20 shifts as the
+data give (none for a zero sum), so it takes 36 to 56 cycles and the
+iteration depends on the data: 7,958 to 7,978 cycles, and 7,994 to 8,014
+from one ``iteration_done`` to the next, which includes the 32-cycle
+settling gap. Writes held by ``est_wr_ready`` add to it. The requirement
+bounds an iteration at 10,240 cycles, a margin of at least 2,262 cycles
+(22%). The first snapshot is loaded into ``u_work0`` during the sum's stage
+7, and every later one into the other working bank during the previous
+antenna's accumulation and fit, so only about two cycles per antenna are
+spent waiting for a load.
 
 With ESTIMATOR_CONFIG[17:16] = A, an iteration holds 2^A capture passes. Each
 pass repeats the capture, the sum FFT, and the FFT and accumulation of every
@@ -304,8 +306,8 @@ shows. The slope can be measured up to half a turn per bin, which is
 +/-128 samples of delay.
 
 The normalization and both CORDICs of antenna k run in the estimator while
-the next antenna is transformed. Only the last antenna's 42 cycles are in the
-schedule. Each step of section 10 is formed from its angle in the cycle in
+the next antenna is transformed. Only the last antenna's 36 to 56 cycles are
+in the schedule. Each step of section 10 is formed from its angle in the cycle in
 which the CORDIC delivers it, by one rounding shifter shared by both angles.
 
 10 Update

@@ -333,7 +333,10 @@ alone             counters are reset at once. ``host_tready``    edges. A packet
                   is low and stays low until the seventh         read and applied to its trailer. Packets not
                   ``host_clk`` edge after the pin rises. The     started are discarded, and the read pointer is
                   abandoned packet is not counted, because the   cleared. Register contents are kept.
-                  counters restart at zero.
+                  counters restart at zero. Beats that arrive
+                  after the reset start a new packet, so the
+                  rest of an interrupted packet is dropped and
+                  counted once.
 ``core_rst_n``    within 3 ``host_clk`` edges ``host_rx`` stops  all core registers are reset at once, the top
 alone             storing, ``host_tready`` falls, the FIFO is    registers to their reset values, and the
                   emptied and a packet in progress is counted    antenna buses are idle. Committed packets still

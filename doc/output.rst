@@ -256,9 +256,10 @@ both gains in turn, so each error is processed over three cycles:
 next error, so it acts as a frequency offset over the whole next period.
 The error arrives at most every second cycle, because an NCO cannot end two
 periods on consecutive samples, and an assertion in ``loop_filter`` checks
-this. From the edge that dumps the integrators, the proportional term
-reaches the NCO's frequency register after 4 edges and the integral term
-after 6.
+this. From the edge that dumps the integrators (two edges after the
+combined sample register loads the period's last sample in the subcarrier
+loop, three in the symbol loop), the proportional term reaches the NCO's
+frequency register after 4 edges and the integral term after 6.
 
 One adder forms both sums. In the cycle that updates ``I`` it does not
 update ``c``, which keeps the value ``clamp(I + P)`` anyway, because the
@@ -319,7 +320,8 @@ The link is an AXI4-Stream master whose ``sym_tvalid``, ``sym_tdata``,
 ``sym_tvalid`` and ``sym_tready`` both high. Once presented, a beat stays on
 the pins unchanged until it is accepted. Every data beat is a packet of its
 own (``sym_tlast`` = 1, ``sym_tdest`` = 0). A data beat is packed in one of
-the two ways below, selected by ``output_select``.
+the two ways below, selected by ``output_select``. Only combined samples
+with ``sum_valid`` high are packed.
 
 ================  ================  =============================================
 Mode              ``sym_tdata``     Content
@@ -355,16 +357,16 @@ Beat  Bits          Field
 3     [16k+15:16k]  antenna k phase correction (``phase_corr``)
 ====  ============  ==============================================================
 
-Each beat carries the values of its inputs in the cycle in which it is
-loaded into the output register. ``lost_beats`` counts every data beat
+Each beat carries the values that its inputs hold in the cycle before the
+edge that loads it into the output register. ``lost_beats`` counts every data beat
 dropped since the last core reset and saturates at 65,535. It is never
 cleared by a report, so the host finds the losses between two reports from
 the difference of their counts.
 
 The three report types have the sources listed below. Each type has one
 pending flag, so requests of a type merge while it is pending. An event in
-the cycle in which a report of its type starts sets the flag again, and a
-further report follows.
+the cycle before the edge that loads a report's beat 0 sets the flag of its
+type again, and a further report follows.
 
 ========  ===================================================================
 Type      Source
@@ -405,12 +407,13 @@ report waits or not, so there it does not wait.
 9.2 Full FIFO
 -------------
 
-A data beat is complete when its last symbol or sample enters the packer.
-When the FIFO holds 8 beats at that edge, counted before any read at the
-same edge, the whole beat is dropped. This is always the newest beat.
-After a loss, completed beats are also dropped while the FIFO holds more
-than 4 beats, counted in the same way, so the next beat is accepted only
-when the FIFO has room for a report. Every dropped beat increments
+A data beat is complete at the edge after its last symbol or sample enters
+the packing register, the edge that writes it into the FIFO. When the FIFO
+holds 8 beats at that edge, counted before any read at the same edge, the
+whole beat is dropped. This is always the newest beat. After a loss,
+completed beats are also dropped while the FIFO holds more than 4 beats,
+counted in the same way, so the next beat is accepted only when the FIFO
+has room for a report. Every dropped beat increments
 ``lost_beats``, and the next beat that enters the FIFO is marked. The
 marked beat is preceded on the link by a type 0x03 report, so the report
 shows the decoder the position of the gap in the stream. A beat already on

@@ -589,10 +589,11 @@ capture of 256 samples in the partitions and of the sum             260
 FFT of the sum into ``u_ref``                                       1,202
 per antenna, FFT, accumulation and fit read (4 x 1,596)             6,384
 load waits, fit of the last antenna, update and ``iteration_done``  118
-total                                                               7,964
+total, typical                                                      7,964
 ==================================================================  ======
 
-The limit is 10,240 cycles, so the schedule keeps a margin of 2,276 cycles
+The fit's normalization makes the total depend on the data: 7,958 to 7,978
+cycles. The limit is 10,240 cycles, a margin of at least 2,262 cycles
 (22%). The figures were measured by the engine's unit testbench. The
 iteration bound sets the estimator's loop bandwidth and cannot be pipelined
 away.
