@@ -124,10 +124,11 @@ set_input_delay  {*}$host_outside -min 0.0                 $scan_controls -add_d
 # ============================================================================
 # Asynchronous resets
 # ============================================================================
-# core_rst_n and host_rst_n are asynchronous pins. Each asserts the reset
-# synchronizers of both domains at once, and its release is retimed there,
-# so the pin is bounded to one core_clk period of the mode instead of timed
-# to a clock. In mode shift the synchronizers are bypassed under scan_mode
+# core_rst_n and host_rst_n are asynchronous pins. Each asserts its own
+# domain's reset synchronizer at once, and its release is retimed there; the
+# other domain sees the synchronized reset through a sync_2ff two or three of
+# its own edges later. The pin is bounded to one core_clk period of the mode
+# instead of timed to a clock. In mode shift the synchronizers are bypassed under scan_mode
 # and the pins reach every flop's reset through both levels' reset trees;
 # the tester holds them steady through the shift, whose period bounds them.
 set_max_delay $core_period($mode) -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]

@@ -316,27 +316,33 @@ presented in a later cycle is applied after the base write.
 ------------------------
 
 Each reset pin is asserted asynchronously and released through
-``reset_sync`` two edges of its own clock after the pin rises. Each domain
-also sees the other domain's synchronized reset through a ``sync_2ff``, two
-or three edges of its own clock after the change, and uses it only as a
-synchronous clear. Registers that cross the domains (the Gray pointers, the
-request and acknowledge and the held counts) have no asynchronous reset. A
-domain's own reset first stops them, and a copy of that reset delayed by
-8 ``core_clk`` or 4 ``host_clk`` edges clears them once the other side has
-stopped sampling them. The effects of each reset are given below.
+``reset_sync`` two edges of its own clock after the pin rises. In the host
+domain only ``host_tready`` is cleared at once. The rest of ``host_rx`` and
+the FIFO's host side, which form the write enable, address and data of the
+FIFO words and the held counts, are reset through a ``sync_2ff`` two or
+three ``host_clk`` edges after the pin falls and released two edges after
+the synchronizer, so that no word is written by a clear caught between
+edges. Each domain also sees the other domain's synchronized reset through
+a ``sync_2ff``, two or three edges of its own clock after the change, and
+uses it only as a synchronous clear. Registers that cross the domains (the
+Gray pointers, the request and acknowledge and the held counts) have no
+asynchronous reset. A domain's own reset first stops them, and a copy of
+that reset delayed by 8 ``core_clk`` or 4 ``host_clk`` edges clears them
+once the other side has stopped sampling them. The effects of each reset are given below.
 
 ================  =============================================  ================================================
 Reset             Host side                                      Core side
 ================  =============================================  ================================================
-``host_rst_n``    ``host_rx``, the FIFO pointers and the drop    stops releasing packets within 3 ``core_clk``
-alone             counters are reset at once. ``host_tready``    edges. A packet whose first word was read is
-                  is low and stays low until the seventh         read and applied to its trailer. Packets not
-                  ``host_clk`` edge after the pin rises. The     started are discarded, and the read pointer is
-                  abandoned packet is not counted, because the   cleared. Register contents are kept.
-                  counters restart at zero. Beats that arrive
-                  after the reset start a new packet, so the
-                  rest of an interrupted packet is dropped and
-                  counted once.
+``host_rst_n``    ``host_tready`` falls at once. ``host_rx``,    stops releasing packets within 3 ``core_clk``
+alone             the FIFO pointers and the drop counters are    edges. A packet whose first word was read is
+                  reset 2 or 3 ``host_clk`` edges after the      read and applied to its trailer. Packets not
+                  pin falls. ``host_tready`` stays low until     started are discarded, and the read pointer is
+                  the seventh ``host_clk`` edge after the pin    cleared. Register contents are kept.
+                  rises. The abandoned packet is not counted,
+                  because the counters restart at zero. Beats
+                  that arrive after the reset start a new
+                  packet, so the rest of an interrupted packet
+                  is dropped and counted once.
 ``core_rst_n``    within 3 ``host_clk`` edges ``host_rx`` stops  all core registers are reset at once, the top
 alone             storing, ``host_tready`` falls, the FIFO is    registers to their reset values, and the
                   emptied and a packet in progress is counted    antenna buses are idle. Committed packets still
@@ -399,7 +405,8 @@ of its own:
 
 * a multi-bit change of either Gray pointer while the other side still
   samples it,
-* a write into a FIFO word that the core side has not read,
+* a write into a FIFO word that the core side has not read, or into a word
+  of the packet that it is reading,
 * a beat transferred while ``host_rx`` is in reset, or later than 3
   ``host_clk`` edges into a core reset,
 * a port beat that does not reach the receive register,
@@ -412,27 +419,30 @@ cycles, 180 mixed failing and good packets, oversized packets of 9, 10 and
 16 beats each followed by a good one, 60 packets against estimator writes,
 each reset alone and both together at every beat of an 8-beat packet and
 0 to 20 cycles after its trailer, a host reset at the start of a packet's
-release, and both resets from the start state. Every reset is held for the
-minimum length and is followed by a packet presented at once. The first run
-also drives 65,540 one-beat packets to saturate a counter. The runs differ in
-the clock phase relation and the simulator, as listed below with their
-results.
+release, both resets from the start state, and a host reset 300 ps before an
+edge that stores a beat, reaching ``host_rx`` 600 ps after ``config_fifo``,
+while the core side reads an open packet with FIFO word 0 still unread (a run
+whose edge misses this window fails). Every reset is held for the minimum
+length and is followed by a packet presented at once. The first run also
+drives 65,540 one-beat packets to saturate a counter. The runs differ in the
+clock phase relation and the simulator, as listed below with their results.
 
 ==========  =========  ========  =========  ===========  ===========  ======
 Run         Simulator  Core      Host       Host offset  Checkpoints  Result
                        period    period
 ==========  =========  ========  =========  ===========  ===========  ======
-phase0      Verilator  8.700 ns  16.000 ns  0            207          pass
-phase2900   Verilator  8.700 ns  16.000 ns  2.900 ns     206          pass
-phase7777   Verilator  8.700 ns  16.000 ns  7.777 ns     206          pass
-drift_host  Verilator  8.700 ns  16.026 ns  1.234 ns     206          pass
-drift_core  Verilator  8.714 ns  15.986 ns  4.321 ns     206          pass
-icarus_x    Icarus     8.700 ns  16.000 ns  5.000 ns     206          pass
+phase0      Verilator  8.700 ns  16.000 ns  0            208          pass
+phase2900   Verilator  8.700 ns  16.000 ns  2.900 ns     207          pass
+phase7777   Verilator  8.700 ns  16.000 ns  7.777 ns     207          pass
+drift_host  Verilator  8.700 ns  16.026 ns  1.234 ns     207          pass
+drift_core  Verilator  8.714 ns  15.986 ns  4.321 ns     207          pass
+icarus_x    Icarus     8.700 ns  16.000 ns  5.000 ns     207          pass
 ==========  =========  ========  =========  ===========  ===========  ======
 
 The Verilator runs start from a random state and the Icarus run from an
 unknown one. No run models metastability, so a synchronizer resolving one
-edge late is covered by the derivations above, not by simulation.
+edge late is covered by the derivations above, not by simulation. No run
+models reset buffer delays except the skewed host reset above.
 
 9.2 Size and Timing Estimates
 -----------------------------

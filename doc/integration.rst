@@ -199,7 +199,7 @@ budgets apply only where a path remains. In mode ``shift`` both clocks run
 at 40 ns, and every input and output delay is 16.0 ns against its own
 clock, so every output is valid 24.0 ns after the edge. The reset pins are
 asynchronous and carry no budget at the chip, and inside the block each
-reaches both domains' synchronizers within one ``core_clk`` period.
+reaches its own domain's synchronizer within one ``core_clk`` period.
 
 5 Resets
 ========

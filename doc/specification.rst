@@ -87,7 +87,11 @@ can never capture a pointer more than one count off.
 
 Each domain has an active-low reset pin (``core_rst_n``, ``host_rst_n``). A
 reset is asserted asynchronously and released through ``reset_sync`` in its
-own domain, two edges of that domain's clock after the pin rises. With
+own domain, two edges of that domain's clock after the pin rises. In the
+host domain all but ``host_tready`` are reset 2 or 3 ``host_clk`` edges
+after the pin falls, by a copy asserted at an edge, since they write the
+configuration FIFO's words, which the core side may still read (Host
+Interface chapter, section 8.1). With
 ``scan_mode`` = 1 the synchronizers are bypassed and the pins reach the flops
 directly.
 

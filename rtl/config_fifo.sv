@@ -3,6 +3,10 @@
 // Packet FIFO and drop counter transfer between domains
 // ============================================================================
 
+// host_rst_n is the host reset asserted at a host_clk edge
+// (reset_control's host_rst_n_clocked): the FIFO words and the held counts
+// have no reset, and their write enable and address must not change between
+// edges while the core side may still read them.
 module config_fifo (
   input  logic        host_clk,
   input  logic        host_rst_n,

@@ -42,6 +42,7 @@ module fsc_top (
 
   logic core_rst_n_sync;
   logic host_rst_n_sync;
+  logic host_rst_n_clocked;
   logic host_reset_in_core;
   logic core_reset_late;
   logic core_reset_in_host;
@@ -55,6 +56,7 @@ module fsc_top (
     .scan_mode          (scan_mode),
     .core_rst_n_sync    (core_rst_n_sync),
     .host_rst_n_sync    (host_rst_n_sync),
+    .host_rst_n_clocked (host_rst_n_clocked),
     .host_reset_in_core (host_reset_in_core),
     .core_reset_late    (core_reset_late),
     .core_reset_in_host (core_reset_in_host),
@@ -78,6 +80,7 @@ module fsc_top (
   host_rx u_host_rx (
     .host_clk           (host_clk),
     .rst_n              (host_rst_n_sync),
+    .rst_n_clocked      (host_rst_n_clocked),
     .core_reset_in_host (core_reset_in_host),
     .host_reset_late    (host_reset_late),
     .host_tvalid        (host_tvalid),
@@ -105,7 +108,7 @@ module fsc_top (
 
   config_fifo u_config_fifo (
     .host_clk           (host_clk),
-    .host_rst_n         (host_rst_n_sync),
+    .host_rst_n         (host_rst_n_clocked),
     .core_reset_in_host (core_reset_in_host),
     .host_reset_late    (host_reset_late),
     .write_enable       (fifo_write),

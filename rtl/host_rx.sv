@@ -6,6 +6,7 @@
 module host_rx (
   input  logic        host_clk,
   input  logic        rst_n,
+  input  logic        rst_n_clocked,
   input  logic        core_reset_in_host,
   input  logic        host_reset_late,
 
@@ -124,15 +125,27 @@ module host_rx (
   assign words_in_flight = {1'b0, fifo_used} + {4'd0, rx_valid} + {4'd0, accept};
   assign room            = words_in_flight <= 5'd7;
 
+  // host_tready falls as soon as the host reset asserts. Every other register
+  // with a reset here is cleared by rst_n_clocked, at a host_clk edge, since
+  // they form the FIFO's write enable and the drop counts. A beat that meets
+  // the falling host_tready at an edge is taken or not as rx_valid settles,
+  // which it has a host_clk period to do, and room was kept for it, so it
+  // can only be written to a free FIFO word.
   always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_tready <= 1'b0;
-      port_beats  <= 4'd0;
-      rx_valid    <= 1'b0;
     end else begin
       host_tready <= !link_clear && (port_beats_next == MAX_BEATS || room);
-      port_beats  <= port_beats_next;
-      rx_valid    <= accept;
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge rst_n_clocked) begin
+    if (!rst_n_clocked) begin
+      port_beats <= 4'd0;
+      rx_valid   <= 1'b0;
+    end else begin
+      port_beats <= port_beats_next;
+      rx_valid   <= accept;
     end
   end
 
@@ -192,8 +205,8 @@ module host_rx (
   assign fifo_commit = verdict && packet_good;
   assign fifo_rewind = (verdict && !packet_good) || oversize;
 
-  always_ff @(posedge host_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge host_clk or negedge rst_n_clocked) begin
+    if (!rst_n_clocked) begin
       beat_count  <= 4'd0;
       discarding  <= 1'b0;
       header_fail <= 1'b0;
@@ -243,8 +256,8 @@ module host_rx (
   assign count_header  = verdict && !length_fail && header_fail;
   assign count_payload = verdict && !length_fail && !header_fail && payload_fail;
 
-  always_ff @(posedge host_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge host_clk or negedge rst_n_clocked) begin
+    if (!rst_n_clocked) begin
       drop_header  <= 16'd0;
       drop_payload <= 16'd0;
       drop_length  <= 16'd0;

@@ -11,6 +11,7 @@ module reset_control (
   input  logic scan_mode,
   output logic core_rst_n_sync,
   output logic host_rst_n_sync,
+  output logic host_rst_n_clocked,
   output logic host_reset_in_core,
   output logic core_reset_late,
   output logic core_reset_in_host,
@@ -96,5 +97,17 @@ module reset_control (
 
   assign core_reset_late = !core_late_chain[CORE_LATE_STAGES-1];
   assign host_reset_late = !host_late_chain[HOST_LATE_STAGES-1];
+
+  // ==========================================================================
+  // Host reset asserted at a host_clk edge
+  // ==========================================================================
+
+  // The FIFO words and the held drop counts have no reset, and the core side
+  // may still read them after a host reset. The registers that form their
+  // write enable, address and data are cleared by this copy, which asserts
+  // and releases at the second host_clk edge after host_rst_n_sync does, so
+  // that those controls never change between edges. Scan mode hands it to
+  // the pin, as reset_sync does.
+  assign host_rst_n_clocked = scan_mode ? host_rst_n : host_rst_n_own;
 
 endmodule

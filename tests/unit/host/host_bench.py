@@ -217,6 +217,34 @@ class Generator:
         self.emit_packet(self.random_packet(writes=[(0x0004, self.data_word())]))
         self.check("after_read_reset")
 
+    def host_reset_skewed(self):
+        """A host reset whose pin falls 300 ps before the edge that stores the
+        first beat of a packet and which reaches host_rx 600 ps after
+        config_fifo, while the core side reads an open packet whose words wrap
+        through FIFO word 0. The open packet must be applied as sent."""
+        self.command("reset_now host")
+        self.link.reset_host()
+        self.reset_slack = {cause: 0 for cause in CAUSES}
+        self.command("gap 0")
+        # Six beats leave the pointers at 6, so the next packet takes words
+        # 6, 7, 0 and 1, with its DELAY_BASE write of antenna 0 in word 0.
+        writes = [self.random_write(antenna_only=True) for _ in range(3)]
+        self.emit_packet(self.random_packet(writes=writes))
+        self.command("idle 30")
+        self.emit_packet(self.random_packet(writes=[(0x0100, 0x00000040)]))
+        # The open packet's trailer is committed at the edge after its
+        # transfer and published over the next four edges. Six idle cycles
+        # after that transfer put the store of the next first beat, into
+        # word 2, at the third edge after the publish, between the core edges
+        # that read words 6 and 0. The bench fails the run if it is not.
+        self.command("idle 6")
+        self.command("reset_skewed 0 300 600")
+        self.link.reset_host()
+        self.emit_packet(packets.build_packet([(0x0003, 0x00000A06)]), NONE)
+        self.command("gap 0")
+        self.emit_packet(self.random_packet(writes=[(0x0002, self.data_word()), (0x0140, self.data_word())]))
+        self.check("after_host_reset_skewed")
+
     def both_resets_now(self):
         self.command("reset_now both")
         self.link.reset_host()
@@ -260,6 +288,7 @@ class Generator:
         if saturate:
             self.saturate()
         self.back_to_back(10, 0)
+        self.host_reset_skewed()
 
 
 def generate(seed, saturate, directory):
@@ -305,6 +334,10 @@ def match_packets(observed, expected_packets):
         if not positions:
             return False
     return len(observed) in positions
+
+
+def format_writes(writes):
+    return " ".join("%d/%02x=%08x" % tuple(write) for write in writes) or "none"
 
 
 def check(expect_path, log_path):
@@ -358,6 +391,11 @@ def check(expect_path, log_path):
                 misses.append("checkpoint %s where %s was expected" % (tag, segment["tag"]))
             if not match_packets(observed, segment["packets"]):
                 misses.append("%s: register bus writes do not match the accepted packets" % tag)
+                sent = [tuple(write) for packet in segment["packets"] if packet["kind"] == ACCEPT
+                        for write in packet["writes"]]
+                if len(observed) <= 12 and len(sent) <= 12:
+                    misses.append("%s: antenna/register=data seen %s, sent in accepted packets %s" % (
+                        tag, format_writes(observed), format_writes(sent)))
             if requests != segment["requests"]:
                 misses.append("%s: %d report requests, expected %d" % (tag, requests, segment["requests"]))
             for index, cause in enumerate(CAUSES):
@@ -389,16 +427,17 @@ def check(expect_path, log_path):
 # Build and run
 # ----------------------------------------------------------------------------
 
-def build(directory, rtl):
+def build(directory, rtl, host_reset):
     """Verilator with random initial state, and Icarus with an unknown one."""
     os.makedirs(directory, exist_ok=True)
     sources = [os.path.join(rtl, name) for name in RTL_FILES]
     sources.append(os.path.join(HERE, "host_unit_tb.sv"))
+    defines = ["-DHOST_RESET_SYNC_ONLY"] if host_reset == "sync" else []
     verilator = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "host_unit_tb",
                  "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
-                 "--Mdir", os.path.join(directory, "obj_dir"), "-o", "host_unit_tb"] + sources
+                 "--Mdir", os.path.join(directory, "obj_dir"), "-o", "host_unit_tb"] + defines + sources
     icarus_image = os.path.join(directory, "host_unit_tb.vvp")
-    icarus = ["iverilog", "-g2012", "-s", "host_unit_tb", "-o", icarus_image] + sources
+    icarus = ["iverilog", "-g2012", "-s", "host_unit_tb", "-o", icarus_image] + defines + sources
     for command in (verilator, icarus):
         result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0:
@@ -408,8 +447,8 @@ def build(directory, rtl):
             "icarus": ["vvp", "-n", icarus_image]}
 
 
-def run(directory, only, rtl):
-    images = build(directory, rtl)
+def run(directory, only, rtl, host_reset):
+    images = build(directory, rtl, host_reset)
     failed = 0
     for variant in VARIANTS:
         if only and variant["name"] not in only:
@@ -455,6 +494,11 @@ def main():
     run_parser.add_argument("--build", default=os.path.join(ROOT, "build", "host"))
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
+    run_parser.add_argument("--host-reset", choices=["clocked", "sync"], default="clocked",
+                            help="host-side unit resets: clocked, as in fsc_top (host_rx's rst_n on "
+                                 "host_rst_n_sync, its rst_n_clocked and config_fifo's on "
+                                 "host_rst_n_clocked), or sync, both units on host_rst_n_sync for RTL "
+                                 "without host_rst_n_clocked")
     generate_parser = sub.add_parser("generate")
     generate_parser.add_argument("--seed", type=int, default=1)
     generate_parser.add_argument("--saturate", action="store_true")
@@ -464,7 +508,7 @@ def main():
     check_parser.add_argument("--log", required=True)
     arguments = parser.parse_args()
     if arguments.action == "run":
-        return run(arguments.build, arguments.only, arguments.rtl)
+        return run(arguments.build, arguments.only, arguments.rtl, arguments.host_reset)
     if arguments.action == "generate":
         generate(arguments.seed, arguments.saturate, arguments.out)
         return 0

@@ -113,6 +113,40 @@ module host_unit_tb;
   logic [3:0][5:0]  reg_addr;
   logic [3:0][31:0] reg_wdata;
 
+  // Host-side unit resets. By default they are wired as in fsc_top:
+  // host_rx's rst_n on host_rst_n_sync, its rst_n_clocked and config_fifo's
+  // host_rst_n on host_rst_n_clocked. HOST_RESET_SYNC_ONLY wires both units
+  // to host_rst_n_sync, for RTL whose reset_control has no
+  // host_rst_n_clocked. While reset_skew_on is set, every reset input of
+  // host_rx follows its source reset_skew ps late, so that config_fifo sees
+  // a host reset before host_rx does, as unequal reset buffer delays allow.
+  logic             host_rst_n_clocked;
+  logic             fifo_rst_n;
+  logic             rx_rst_n;
+  logic             rx_rst_n_clocked;
+  logic             rx_rst_n_late;
+  logic             rx_rst_n_clocked_late;
+  logic             reset_skew_on = 1'b0;
+  int               reset_skew = 0;
+
+`ifdef HOST_RESET_SYNC_ONLY
+  assign host_rst_n_clocked = host_rst_n_sync;
+  assign fifo_rst_n         = host_rst_n_sync;
+`else
+  assign fifo_rst_n         = host_rst_n_clocked;
+`endif
+
+  always @(host_rst_n_sync) begin
+    rx_rst_n_late <= #(reset_skew) host_rst_n_sync;
+  end
+
+  always @(host_rst_n_clocked) begin
+    rx_rst_n_clocked_late <= #(reset_skew) host_rst_n_clocked;
+  end
+
+  assign rx_rst_n         = reset_skew_on ? rx_rst_n_late : host_rst_n_sync;
+  assign rx_rst_n_clocked = reset_skew_on ? rx_rst_n_clocked_late : host_rst_n_clocked;
+
   reset_control u_reset (
     .core_clk           (core_clk),
     .host_clk           (host_clk),
@@ -121,6 +155,9 @@ module host_unit_tb;
     .scan_mode          (1'b0),
     .core_rst_n_sync    (core_rst_n_sync),
     .host_rst_n_sync    (host_rst_n_sync),
+`ifndef HOST_RESET_SYNC_ONLY
+    .host_rst_n_clocked (host_rst_n_clocked),
+`endif
     .host_reset_in_core (host_reset_in_core),
     .core_reset_late    (core_reset_late),
     .core_reset_in_host (core_reset_in_host),
@@ -129,7 +166,10 @@ module host_unit_tb;
 
   host_rx u_host_rx (
     .host_clk           (host_clk),
-    .rst_n              (host_rst_n_sync),
+    .rst_n              (rx_rst_n),
+`ifndef HOST_RESET_SYNC_ONLY
+    .rst_n_clocked      (rx_rst_n_clocked),
+`endif
     .core_reset_in_host (core_reset_in_host),
     .host_reset_late    (host_reset_late),
     .host_tvalid        (host_tvalid),
@@ -149,7 +189,7 @@ module host_unit_tb;
 
   config_fifo u_fifo (
     .host_clk           (host_clk),
-    .host_rst_n         (host_rst_n_sync),
+    .host_rst_n         (fifo_rst_n),
     .core_reset_in_host (core_reset_in_host),
     .host_reset_late    (host_reset_late),
     .write_enable       (fifo_write),
@@ -293,6 +333,34 @@ module host_unit_tb;
     end
   end
 
+  // No write into a word of the packet that the core side is reading. Such
+  // a packet is read to its trailer through a host reset, so its words must
+  // hold what was stored.
+  function automatic logic open_packet_word(input logic [2:0] index);
+    logic [2:0] word;
+    if (!u_fifo.in_packet) begin
+      return 1'b0;
+    end
+    word = u_fifo.read_pointer[2:0];
+    for (int step = 0; step < 8; step++) begin
+      if (word == index) begin
+        return 1'b1;
+      end
+      if (u_fifo.memory[word][64] === 1'b1) begin
+        return 1'b0;
+      end
+      word = word + 3'd1;
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge host_clk) begin
+    if (fifo_write && open_packet_word(u_fifo.write_pointer[2:0])) begin
+      fail($sformatf("FIFO word %0d of the packet that the core side is reading overwritten",
+                     u_fifo.write_pointer[2:0]));
+    end
+  end
+
   // Port transfers: none while host_rx is in reset, and during a core reset
   // only in the cycles before host_rx has seen it
   always @(posedge host_clk) begin
@@ -302,7 +370,7 @@ module host_unit_tb;
       core_reset_edges <= 0;
     end
     if (host_tvalid && host_tready) begin
-      if (!host_rst_n_sync || host_reset_late) begin
+      if (!rx_rst_n || !rx_rst_n_clocked || host_reset_late) begin
         fail("beat accepted while host_rx is in reset");
       end
       if (!core_rst_n_sync && core_reset_edges > 3) begin
@@ -316,7 +384,7 @@ module host_unit_tb;
 
   always @(posedge host_clk) begin
     accepted_previous <= host_tvalid && host_tready;
-    if (host_cycle > 4 && host_rst_n_sync && accepted_previous !== u_host_rx.rx_valid) begin
+    if (host_cycle > 4 && rx_rst_n && accepted_previous !== u_host_rx.rx_valid) begin
       fail("port beat not taken by host_rx");
     end
   end
@@ -331,6 +399,9 @@ module host_unit_tb;
   logic  reset_on_read = 1'b0;
   logic  host_abort = 1'b0;
   logic  reset_busy = 1'b0;
+  int    skew_beat = -1;
+  int    skew_lead = 0;
+  logic  skew_window = 1'b0;
 
   task automatic pulse_reset(input string domain);
     reset_busy = 1'b1;
@@ -349,7 +420,44 @@ module host_unit_tb;
     reset_busy = 1'b0;
   endtask
 
+  // Host reset whose pin falls skew_lead ps before the host_clk edge that
+  // stores the beat just taken, with host_rx's reset inputs reset_skew ps
+  // behind config_fifo's. The window check at that edge makes sure that the
+  // beat is stored while the core side reads an open packet whose unread
+  // words include FIFO word 0, the word that a write pointer cleared ahead
+  // of the write enable addresses.
+  task automatic pulse_skewed_reset();
+    #(2 * host_half - skew_lead);
+    reset_skew_on = 1'b1;
+    host_rst_n    = 1'b0;
+    host_abort    = 1'b1;
+    skew_window   = 1'b1;
+    $fdisplay(log, "RESET %0d host skewed %0d ps", core_cycle, reset_skew);
+    #(reset_length);
+    host_rst_n = 1'b1;
+    repeat (8) @(negedge host_clk);
+    reset_skew_on = 1'b0;
+    reset_busy    = 1'b0;
+  endtask
+
+  always @(posedge host_clk) begin
+    if (skew_window) begin
+      skew_window <= 1'b0;
+      if (!fifo_write || !open_packet_word(3'd0)) begin
+        fail($sformatf("skewed host reset missed its window: store %b, core side in packet %b at word %0d",
+                       fifo_write, u_fifo.in_packet, u_fifo.read_pointer[2:0]));
+      end
+    end
+  end
+
   task automatic arm_after_beat(input int beat);
+    if (beat == skew_beat) begin
+      skew_beat  = -1;
+      reset_busy = 1'b1;
+      fork
+        pulse_skewed_reset();
+      join_none
+    end
     if (reset_domain != "" && beat == reset_beat) begin
       string domain;
       domain       = reset_domain;
@@ -412,6 +520,10 @@ module host_unit_tb;
   task automatic checkpoint(input string tag);
     repeat (96) @(posedge host_clk);
     while (reset_busy) @(posedge host_clk);
+    if (skew_beat >= 0) begin
+      fail("skewed host reset armed but never applied");
+      skew_beat = -1;
+    end
     repeat (96) @(posedge host_clk);
     if ((^{host_tready, est_wr_ready, reg_wr_en, base_write, report_request, word_valid,
                     output_select, estimator_enable, report_enable, antenna_enable,
@@ -490,6 +602,8 @@ module host_unit_tb;
         @(negedge host_clk);
       end else if (command == "reset_on_read") begin
         reset_on_read = 1'b1;
+      end else if (command == "reset_skewed") begin
+        void'($sscanf(line, "%s %d %d %d", command, skew_beat, skew_lead, reset_skew));
       end else if (command == "check") begin
         void'($sscanf(line, "%s %s", command, word));
         checkpoint(word);
