@@ -307,8 +307,31 @@ isolate_far_clock_sinks $::env(CLOCK_SINK_REACH)
 # worst path after the edits. Sign-off does not count the diodes (worst
 # fanout 7 on run 8), so they are taken off their nets for the repair
 # (detach_diodes, attach_diodes).
+#
+# The nets that repair_design makes have no parasitics in this session
+# (EST-0027: the extraction covers the routed nets only), so it sizes each
+# new buffer for its pins alone. On run 34 it put a drive-1 buffer 72 um
+# from its driver, whose routed net then carried 170 fF at 1.07 ns of slew,
+# and the worst path through it lost 0.30 ns from the global route. Its new
+# drive-1 and drive-2 buffers are made drive 4 before setup and hold repair
+# (a don't-use setting comes too late: the resizer keeps the buffer list of
+# its first command); the steps of repair_stage are otherwise the same.
 set detached_diodes [detach_diodes]
-repair_stage 0.0 0.05
+set design_before [dict create]
+foreach inst [$block getInsts] {
+    dict set design_before [$inst getName] 1
+}
+repair_design -slew_margin 20 -cap_margin 20
+set strengthened 0
+foreach inst [$block getInsts] {
+    if {[dict exists $design_before [$inst getName]]} continue
+    if {[regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
+        replace_cell [$inst getName] sg13g2_buf_4
+        incr strengthened
+    }
+}
+utl::info FLW 223 "$strengthened new buffers of repair_design made drive 4"
+repair_setup_hold 0.0 0.05 -sequence "unbuffer,sizeup,swap,buffer" -max_buffer_percent 5
 attach_diodes $detached_diodes
 
 # Setup is then sized, with no new cells, to eco_setup_target (0.8 ns,
