@@ -66,32 +66,32 @@ estimates is 1.671 ns, equal to the extracted 1.671 ns.
 1.3 Top
 -------
 
-The top's figures below come from its layout of release 1.3 (runs 31 and
-32, the same layout; Runs 31 and 32, section 2), checked against the
-extraction of run 31's sign-off.
+The top's figures below come from its layout of release 1.4 (commit
+df185a2; run 34 built and recorded it, run 35 is its ``make release``),
+checked against the extraction of run 34's sign-off.
 
 =========  ============  ============  ==========  ==========  =========  =========
 Layer      Estimated     Routed        Flow C      Extracted   C error    R error
            length        length        (fF/um)     C (pF)
 =========  ============  ============  ==========  ==========  =========  =========
-Metal2     1,168,149     731,615       0.1112      130.9       -0.82%     -0.16%
-Metal3     853,452       855,362       0.1946      166.0       +0.10%     -0.27%
-Metal4     241,632       282,682       0.2022      50.0        -2.22%     -2.40%
-Metal5     253,207       254,845       0.1893      48.0        -0.23%     -0.04%
-TopMetal1  86,530        82,333        0.1580      13.7        -0.03%     +1.83%
+Metal2     1,142,287     714,444       0.1112      127.0       -0.01%     -0.06%
+Metal3     853,374       854,351       0.1946      165.7       +0.25%     -0.13%
+Metal4     258,255       291,846       0.2022      51.9        +0.67%     +0.95%
+Metal5     263,769       264,557       0.1893      50.1        -0.32%     +0.30%
+TopMetal1  89,618        86,580        0.1580      14.2        -0.10%     +0.54%
 =========  ============  ============  ==========  ==========  =========  =========
 
-Every layer lies within 2.5% of the extraction. Metal5's value is 0.1893
+Every layer lies within 1% of the extraction. Metal5's value is 0.1893
 fF/um, the mean of the fits on runs 17, 19 and 21 (0.1834, 0.1912 and
 0.1932 fF/um), in place of run 11's 0.1835, which read 5.06% low on run 21.
 The fit rises with the crowding of the channels between the SRAMs (Design
-Review, finding C-19); on release 1.3 it is 0.1885 fF/um.
+Review, finding C-19); on release 1.4 it is 0.1899 fF/um.
 
-The placement value (0.1843 fF/um, 0.4331 ohm/um) lies within 0.46% of the
-extraction over 2,206,838 um of routed wire, and the layer sums lie within
+The placement value (0.1843 fF/um, 0.4331 ohm/um) lies within 0.35% of the
+extraction over 2,211,778 um of routed wire, and the layer sums lie within
 0.01% of the merged extraction. The estimate's wire capacitance over all
-nets is 441.5 pF against 438.0 pF extracted (+0.79%). The WNS on
-global-route estimates is +0.571 ns against +0.641 ns extracted, 0.070 ns
+nets is 444.1 pF against 438.3 pF extracted (+1.33%). The WNS on
+global-route estimates is +0.666 ns against +0.704 ns extracted, 0.038 ns
 apart. The estimate is taken on the final routed netlist, after the ECO,
 from the guides that the ECO's route followed.
 
@@ -103,13 +103,16 @@ nets of 16 fF and over about 4% low. The router has no setting for the
 GCell size, so the flow does not correct single nets. Instead the
 global-route stage repairs setup to 0.65 ns on its estimate, the ECO's
 target of 0.8 ns less the 0.15 ns of this target, so that the paths which
-the estimate reads low carry the more slack (section 2). On release 1.3
-the estimator's step update, 42 cells of short nets, reads 0.73 ns on the
-estimate and 1.07 ns extracted, and the extracted worst path
-(``scaled_word[19]``) reads 0.87 ns on the estimate and 0.64 ns
-extracted. The WNS agree within 0.070 ns because the estimate's worst path
-(``data_sum[15]``, 0.57 ns) lies within 0.14 ns of its extraction (Design
-Review, finding C-21).
+the estimate reads low carry the more slack (section 2). On release 1.4
+the estimator's step update (``step_phase[12]``), 39 cells of short nets
+between two flops, reads 0.78 ns on the estimate and 1.27 ns extracted,
+and the extracted worst path (``scaled_word[9]``) reads 0.74 ns on the
+estimate and 0.70 ns extracted. The estimate's worst path
+(``k1_high[25]``, 0.67 ns) reads 0.87 ns extracted, so the two WNS,
+0.038 ns apart, come from different paths (Design Review, finding C-21).
+These endpoint figures were taken with the correlation check's settings
+on run 34's final database and the check's own extraction; they are not
+part of any check.
 
 1.4 Values of One Set for Both Levels
 -------------------------------------
@@ -131,7 +134,7 @@ that stage to sign-off (stage WNS less sign-off WNS) must stay inside the
 same margin. The margins are derived in the Specification, section 3.1, and
 the margin script (``scripts/stage_margins.tcl``) reads each stage's
 summary and the sign-off report of the same layout. The table below gives
-release 1.3's figures in ns (the partition's layout is release 1.1's).
+release 1.4's figures in ns (the partition's layout is release 1.1's).
 
 ===========  ============  =========  =========  ========  ======  ==========
 Level        Stage         Stage WNS  Sign-off   Loss      Margin  Result
@@ -139,9 +142,9 @@ Level        Stage         Stage WNS  Sign-off   Loss      Margin  Result
 fsc_antenna  placement     +1.07      +1.671     -0.601    0.87    met
 fsc_antenna  clock tree    +1.66      +1.671     -0.011    0.44    met
 fsc_antenna  global route  +1.67      +1.671     -0.001    0.26    met
-fsc_top      placement     +0.89      +0.641     +0.249    0.87    met
-fsc_top      clock tree    +0.71      +0.641     +0.069    0.44    met
-fsc_top      global route  +0.58      +0.641     -0.061    0.26    met
+fsc_top      placement     +0.91      +0.704     +0.206    0.87    met
+fsc_top      clock tree    +0.78      +0.704     +0.076    0.44    met
+fsc_top      global route  +0.67      +0.704     -0.034    0.26    met
 ===========  ============  =========  =========  ========  ======  ==========
 
 At the top, placement repairs setup with sizing and pin swaps only, twice,
@@ -161,12 +164,16 @@ Keeping the first repair's own routes instead crowded TopMetal1 at the
 SRAM column, and the detailed route did not converge (design review,
 finding C-11). Both repairs aim at 0.65 ns, above the stage's margin of
 0.26 ns, for the correlation of the post-route WNS (section 1.3). On
-release 1.3 they found 49 and 17 endpoints under that target, stopped
-short of it (RSZ-0062), and the stage ended at +0.58 ns.
+release 1.4 they found 44 and 4 endpoints under that target; the first
+stopped short of it at +0.567 ns (RSZ-0062), the second reached it, and
+the stage ended at +0.67 ns.
 
 The global-route stage then repairs slew and load on its last route and
 again after the antenna diodes, and stops on any data pin over the flow's
-limits; release 1.3 ends the stage with none. The ECO sizes every path
-under 0.8 ns on its extraction; it started at +0.41 ns on release 1.3, and
-sign-off reads +0.641 ns.
+limits; release 1.4 ends the stage with none. The ECO sizes every path
+under 0.8 ns on its extraction; it started at +0.51 ns on release 1.4, and
+sign-off reads +0.704 ns. The nets that the ECO's slew and load repair
+makes have no parasitics in its session, so the ECO makes each new drive-1
+or drive-2 buffer of that repair drive 4 before it repairs setup and hold
+(17 on release 1.4, FLW-0223).
 

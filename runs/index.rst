@@ -64,6 +64,10 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 32     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `31_release.rst`_
 32     fsc_top      sign-off     +0.641       0.00      +0.050     0           0          39,207      `31_release.rst`_
 33     fsc_top      sign-off     +0.641       0.00      +0.050     0           0          39,207      `31_release.rst`_
+34     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `34_release.rst`_
+34     fsc_top      sign-off     +0.704       0.00      +0.038     0           0          39,044      `34_release.rst`_
+35     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `34_release.rst`_
+35     fsc_top      sign-off     +0.704       0.00      +0.038     0           0          39,044      `34_release.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -110,6 +114,12 @@ which reproduced run 31. Run 33 built the top again from the tree at
 commit 1dc8324 on a copy of run 32's build, and its tree and global-route
 databases, netlist and DEF equal run 32's byte for byte, so its row
 repeats run 32's sign-off figures; sign-off was not run on it again.
+Run 34 built both levels from an empty build with the host reset fix
+(commit d5613d3); its first ECO (run 34a) left the top at +0.370 ns and
+failed the own margin check, and its row gives the ECO of commit 92b8a19
+run again from the same routed database, recorded as commit df185a2.
+Run 35 is ``make release`` of release 1.4 from an empty build (commit
+df185a2).
 Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
@@ -131,6 +141,7 @@ database.
 .. _25_release.rst: 25_release.rst
 .. _29_release.rst: 29_release.rst
 .. _31_release.rst: 31_release.rst
+.. _34_release.rst: 34_release.rst
 
 The RC correlation and stage-margin figures of the signed-off partition are
 in `08_correlation.rst`_.
@@ -144,6 +155,6 @@ The placed partition (SRAMs along the north edge, pins on the west, east and
 south edges) is ``fsc_antenna_place.png``, and the placed top (four partitions
 along the west side, SRAM pairs against the east edge) is
 ``fsc_top_place.png``; the routed partition of run 5 is
-``fsc_antenna_final.png``, and the routed top of run 32 (release 1.3) is
-``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 32
+``fsc_antenna_final.png``, and the routed top of run 35 (release 1.4) is
+``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 35
 by ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

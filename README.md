@@ -13,78 +13,83 @@ host link.
 
 ![Routed top level](runs/fsc_top_final.png)
 
-The picture is the routed top of release 1.3 (run 32, `runs/index.rst`):
+The picture is the routed top of release 1.4 (run 35, `runs/index.rst`):
 the four partitions along the west side, the top's logic column, and the
 SRAM pairs against the east edge with their channels.
 
-## Release 1.3: signed off
+## Release 1.4: signed off
 
-Release 1.3 is commit 8b86cea. Its figures come from run 32, one `make
+Release 1.4 is commit df185a2. Its figures come from run 35, one `make
 release` with 12 threads at that commit, in a clean clone with an empty
 build folder and an empty home folder, which nothing changed while it ran
-(`runs/31_release.rst`). It exited 0: SIGNOFF PASS at both levels, the
+(`runs/34_release.rst`). It exited 0: SIGNOFF PASS at both levels, the
 record included, every own check of both levels passing, the release bars
-of both levels, and `make handoff` with all 85 read-back items
-passing and a manifest that reads "tree clean". The release guard closed
-the run with "still at commit 8b86cea..., clone clean".
+of both levels, and `make handoff` with all 85 read-back items passing and
+a manifest that reads "tree clean". The release guard closed the run with
+"still at commit df185a2..., clone clean". Run 35's top netlist, DEF and
+ECO database equal those of run 34, which built and recorded the release.
 
-Release 1.3 adds the fixes of the hand-off review's findings that change
-the top's layout (Design Review, section 5) to release 1.2. The partition
-is release 1.2's.
+Release 1.4 mends the host reset. The registers that form the write
+enable, address and data of the configuration FIFO's words and of the
+held drop counts are now cleared by a copy of the host reset asserted at
+a `host_clk` edge, 2 or 3 edges after the pin falls, and `host_tready`
+still falls at once (Host Interface, section 8.1). A host reset can no
+longer overwrite a word of a packet that the core side reads on through
+it. The host unit bench's case `host_reset_skewed`, in which the reset
+reaches the receiver 600 ps after the FIFO, fails on release 1.3's RTL
+and passes on release 1.4's. The top was laid out anew from synthesis;
+the partition's RTL and flow are unchanged. The top's ECO now makes the
+buffers that its `repair_design` adds drive 4: on the first build of the
+fix (run 34a) a drive-1 buffer on a 170 fF net took the worst path to
++0.370 ns, and the own margin check failed.
 
-- C-12: the ECO keeps every wire that its edits do not touch. It routed
-  431 of 38,760 signal nets again, 37,627 kept the routing stage's wires,
-  and no routing marker remained (release 1.2: every wire removed).
-- C-13: the tree stage balances the tree. The flat skew at the slow corner
-  is 0.365 ns after the tree (bound 0.45 ns), 0.568 ns after the detailed
-  route and 0.574 ns at sign-off (release 1.2: 0.289, 0.741 and 0.627 ns).
-  The ECO changes clock nets only by 15 buffers for far sinks.
+The fixes of the hand-off review's findings (Design Review, section 5)
+hold on release 1.4:
+
+- C-12: the ECO routed 403 of 38,633 signal nets again, 37,689 kept the
+  routing stage's wires, and no routing marker remained.
+- C-13: the flat skew at the slow corner is 0.264 ns after the tree
+  (bound 0.45 ns), 0.360 ns after the detailed route and 0.419 ns at
+  sign-off. The ECO changes clock nets only by 11 buffers for far sinks.
 - C-15: no data pin is over the flow's slew or load limit after the global
-  route (release 1.2: 45 and 29), the longest scan hop at an SRAM input
-  driver is 79 um (was 349 um), and the ECO works at the flow's own
-  limits, with 127 cells new and 91 resized.
-- C-20: each hold delay cell's net takes a stem of its own, and Yosys
-  reads the netlist.
-- C-21: the post-route WNS on global-route estimates is 0.571 ns against
-  0.641 ns extracted, 0.070 ns apart. The estimate reads short nets at
-  about twice their extraction, which no setting of the installed router
-  changes, so the global-route stage now repairs setup to 0.65 ns (the
-  ECO's 0.8 ns less this target's 0.15 ns) and the paths that the
-  estimate reads low carry more slack. Single paths still read up to
-  0.34 ns low and 0.23 ns high (Weaknesses below).
+  route, and the ECO works at the flow's own limits, with 121 cells new
+  and 92 resized.
+- C-20: Yosys reads the netlist, and sign-off passes with its names.
+- C-21: the post-route WNS on global-route estimates is 0.666 ns against
+  0.704 ns extracted, 0.038 ns apart. The global-route stage repairs
+  setup to 0.65 ns (the ECO's 0.8 ns less this target's 0.15 ns), so the
+  paths that the estimate reads low carry more slack. Single paths still
+  read up to 0.49 ns low on the estimate (Weaknesses below).
 
 Release 1.2's fixes of C-14 and C-16 to C-19 stay as they were: every
 global route stops on a missing or non-zero overflow figure, the hand-off
 read-back holds the top's Liberty view to the flat check's nominal latency
 within 0.02 ns, stage stamps hash contents only, `make release` fails on a
 clone that changes, and the Metal5 fit follows the crowding of the SRAM
-channels. Main after commit 8b86cea differs from the release in documents
-and in commit 1dc8324, which replaces a copy of a procedure in the tree
-script by a call; run 33 built the top again from the tree with it and
-gave the release's tree database, global-route database, netlist and DEF
-byte for byte.
+channels. Main after commit df185a2 differs from the release in documents
+only.
 
-| Target | Specification | Measured (run 32, commit 8b86cea) | Source |
+| Target | Specification | Measured (run 35, commit df185a2) | Source |
 |---|---|---|---|
-| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.671 ns; top +0.641 ns (func), +6.665 ns (shift); flat +0.641 ns | sign-off, own flat timing |
-| Hold (slow and fast) | >= 0 | partition +0.073 ns; top +0.050 ns (fast); flat +0.050 ns (fast), +0.118 ns (slow) | sign-off, own flat timing |
-| Skew over flops, both levels | 0.7 ns | 0.574 ns slow, 0.254 ns fast (flat) | own flat timing |
-| Insertion delay to flops and SRAMs | 5.1 ns | 2.992 ns slow at most (flat); nominal latency 2.793 ns | own flat timing |
-| Static IR drop | 2% top, 1% partition | top 0.26%, partition 0.050% | sign-off |
+| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.671 ns; top +0.704 ns (func), +6.578 ns (shift); flat +0.704 ns | sign-off, own flat timing |
+| Hold (slow and fast) | >= 0 | partition +0.073 ns; top +0.038 ns (fast); flat +0.038 ns (fast), +0.058 ns (slow) | sign-off, own flat timing |
+| Skew over flops, both levels | 0.7 ns | 0.419 ns slow, 0.215 ns fast (flat) | own flat timing |
+| Insertion delay to flops and SRAMs | 5.1 ns | 2.938 ns slow at most (flat); nominal latency 2.742 ns | own flat timing |
+| Static IR drop | 2% top, 1% partition | top 0.24%, partition 0.050% | sign-off |
 | Throughput | 100% | 100% | bench `test=workload` |
 | Pin-to-sum latency | at most 14 + D cycles | 12 cycles at D = 0 | bench `test=workload` |
 | Estimation iteration | at most 10,240 cycles | 8,004 cycles | bench `test=workload` |
-| Placed cells | about 77,000 (15,000 a partition, top corrected to about 39,400) | 103,403: 16,049 a partition, 39,207 in the top; top synthesis 37,753 | sign-off |
+| Placed cells | about 77,000 (15,000 a partition, top corrected to about 39,400) | 103,240: 16,049 a partition, 39,044 in the top; top synthesis 37,781 | sign-off, `6_final_cells.txt` |
 | Partition utilization | 52% | 51.4% | own utilization check, sign-off |
 | Die outline (goal) | top 5,916,800 um2, partition 827,820 um2 | 3,440 x 1,720 um and 2,190 x 378 um | sign-off `goals` |
-| Per-layer wire R and C | within 5% of OpenRCX | partition within 1.1% on every layer; top within 2.4% on every layer; estimated wire capacitance -0.57% and +0.79% | own correlation check |
-| Post-route WNS from estimates | within 0.15 ns of extracted | partition 0.000 ns; top 0.070 ns | own correlation check |
-| Stage margins (setup at slow) | placement 0.87, tree 0.44, global route 0.26 ns | partition +1.07, +1.66, +1.67 ns; top +0.89, +0.71, +0.58 ns; every loss inside its margin (top 0.249, 0.069, -0.061 ns) | own margin check |
-| Coverage | 90% lines and branches | top 96.6% / 95.4% | sign-off |
+| Per-layer wire R and C | within 5% of OpenRCX | partition within 1.1% on every layer; top within 1.0% on every layer; estimated wire capacitance -0.57% and +1.33% | own correlation check |
+| Post-route WNS from estimates | within 0.15 ns of extracted | partition 0.000 ns; top 0.038 ns | own correlation check |
+| Stage margins (setup at slow) | placement 0.87, tree 0.44, global route 0.26 ns | partition +1.07, +1.66, +1.67 ns; top +0.91, +0.78, +0.67 ns; every loss inside its margin (top 0.206, 0.076, -0.034 ns) | own margin check |
+| Coverage | 90% lines and branches | top 96.6% / 95.5% | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | sign-off |
-| Power (estimate) | none stated | top 161.0 mW with each partition's 26.9 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
+| Power (estimate) | none stated | top 161.3 mW with each partition's 26.9 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
 
-Every target in the table is met by release 1.3 (run 32). What stays open
+Every target in the table is met by release 1.4 (run 35). What stays open
 is listed below.
 
 `TAPS` is 4. A first Yosys synthesis of the partition counted 8,507, 12,903
@@ -95,17 +100,33 @@ synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
 
 ### Weaknesses known and not closed
 
+- `host_tready` still falls at once, so a host reset that falls near a
+  `host_clk` edge can leave `rx_valid` metastable. It has a `host_clk`
+  period to settle before the FIFO writes its beat, to a free word for
+  which room was kept. No simulation shows metastability, and no check
+  covers it.
+- For the 2 or 3 `host_clk` edges after the host reset pin falls, the host
+  side can still store a beat, commit a packet, count a drop and step the
+  published pointer and the count request. The core side's copy of the
+  reset, which arrives first, blocks release and capture; no bench case
+  aims at that window.
+- The ECO's `repair_design` works without parasitics on the nets that it
+  makes (EST-0027). The drive-4 floor for its new buffers keeps them from
+  the failure of run 34a, and its setup repair then sizes on the same
+  parasitics.
 - The global-route estimate reads short nets at about twice their
-  extraction and long nets a few per cent low. On release 1.3 the
-  estimator's step update reads 0.73 ns on it against 1.07 ns extracted,
-  and the extracted worst path (`scaled_word[19]`) 0.87 ns against
-  0.64 ns. The WNS agree within 0.070 ns because the global-route stage
-  repairs to 0.65 ns; a layout whose worst paths on the two parasitics
-  lie further apart would fail the check again (C-21).
+  extraction and long nets a few per cent low. On release 1.4 the
+  estimator's step update reads 0.78 ns on it against 1.27 ns extracted,
+  and the estimate's worst path (`k1_high[25]`) 0.67 ns against 0.87 ns,
+  so the two WNS (0.666 and 0.704 ns) come from different paths
+  (Closure Notes, section 1.3). They agree within 0.038 ns because the
+  global-route stage repairs to 0.65 ns; a layout whose worst paths on the
+  two parasitics lie further apart would fail the check again (C-21).
 - The global-route repair stops short of its 0.65 ns target on some
-  endpoints (RSZ-0062); the stage ends at +0.58 ns, above its margin.
+  endpoints in its first session (RSZ-0062); on release 1.4 the stage ends
+  at +0.67 ns.
 - The ECO makes SRAM input drivers with a load over 200 um away drive 4
-  (74 on release 1.3) and buffers 3 far load groups. That repair belongs
+  (65 on release 1.4) and buffers 3 far load groups. That repair belongs
   to the global-route stage, where the layout would change.
 - The global-route stage ends in a second session, because repair in the
   first stops with EST-0104 (inconsistent parasitics state) after the
@@ -115,14 +136,14 @@ synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
   the stage and is left for a later release. The stage's two electrical
   repair loops, before and after the diodes, stay apart.
 - The top's Liberty view gives a `core_clk` `min_clock_tree_path` of
-  0.947 ns at slow, the arrival at the partitions' clock pins; the
-  earliest sink inside them is about 1.459 ns (Integration Notes,
+  1.049 ns at slow, the arrival at the partitions' clock pins; the
+  earliest sink inside them is about 1.561 ns (Integration Notes,
   sections 3 and 11).
 - The routing stage places its partition boundary diodes before its own
   repair, and the ECO adds diodes beside the gates that repair put on
-  partition outputs later (finding C-8; 81 on release 1.3).
+  partition outputs later (finding C-8; 81 on release 1.4).
 - The top's Metal5 fit follows the crowding of the SRAM channels (C-19).
-  It reads -0.23% against the 5% limit on release 1.3.
+  It reads -0.32% against the 5% limit on release 1.4.
 - Mutants that survive: three at the top and four in the partition. Two of
   the top's are caught by checks in the unit benches (the top bench may not
   reach inside the design); the third (the estimator's write data while no
@@ -134,8 +155,9 @@ synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
   and pass on the design. Sign-off's own count still lists them, since it
   runs the top bench.
 
-Release 1.2 (commit be1d718, run 25) is described in
-`runs/25_release.rst`, the flow of runs 29 and 30 that release 1.3 builds
+Release 1.3 (commit 8b86cea, run 32) is described in
+`runs/31_release.rst`, release 1.2 (commit be1d718, run 25) in
+`runs/25_release.rst`, the flow of runs 29 and 30 that release 1.3 built
 on in `runs/29_release.rst`, release 1.1 (commit 9f92af8, run 24) in
 `runs/23_closure.rst`, and release 1.0 (commit 7324049, run 21) in
 `runs/18_release.rst`.
@@ -150,6 +172,9 @@ enable (commits 31c4aac, 8fdeda8, 8e9995f, 6f786a0), and commit f8bf621
 rewrote two lines of the engine so that Icarus elaborates them. Each went through the
 engine and output unit benches, the top bench, coverage and mutants, and no
 result word changed. Latency stays at 12 cycles and the iteration at 8,004.
+Release 1.4 changes `reset_control`, `host_rx`, `config_fifo` and
+`fsc_top` for the host reset (commit d5613d3); the host unit bench, the
+top bench, coverage and mutants pass on it.
 
 The outline follows from the signed-off partition: 226,452 um2 of cells and
 200,139 um2 of SRAMs (two macros) at 52% give 820,400 um2, which the
@@ -189,11 +214,11 @@ placement with its gate, the top's synthesis, `signoff run --early` at both
 levels and the floorplan check. `.ci/run` installs what it needs and calls
 it. `make signoff` rebuilds both levels and runs the full sign-off and the
 own checks of both levels, outside CI; at 12 threads it took about
-86 minutes from an empty build (run 32), and it writes each step's
+104 minutes from an empty build (run 35), and it writes each step's
 wall time to `build/wall_times.txt`. `make handoff` then builds the
 hand-off views of both levels with a manifest and reads each one back
 (Integration Notes, section 9). `make release` runs `make signoff`, the
 release bars of both levels and `make handoff` in turn, and logs the
-whole run to `build/logs/release.log`; run 32 took 99 minutes. Start it
+whole run to `build/logs/release.log`; run 35 took 120 minutes. Start it
 in a clean clone with an empty build folder, and leave the clone alone
 until it ends.
