@@ -3,6 +3,13 @@
 # Timing and electrical ECO on the routed top
 # ============================================================================
 
+# The drive-4 step after repair_design takes every new drive-1 or drive-2
+# buffer for one of repair_design's, so the far clock sinks' buffer must
+# be stronger.
+if {[regexp {^sg13g2_buf_[12]$} $::env(CLOCK_SINK_BUFFER)]} {
+    utl::error FLW 224 "CLOCK_SINK_BUFFER $::env(CLOCK_SINK_BUFFER) would be taken for a buffer of repair_design"
+}
+
 set build_dir   $::env(BUILD_DIR)
 set reports     $build_dir/reports
 set stage_input $build_dir/6_2_route.odb
@@ -316,15 +323,14 @@ isolate_far_clock_sinks $::env(CLOCK_SINK_REACH)
 # drive-1 and drive-2 buffers are made drive 4 before setup and hold repair
 # (a don't-use setting comes too late: the resizer keeps the buffer list of
 # its first command); the steps of repair_stage are otherwise the same.
+# The only cells new since before_insts are the far clock sinks' buffers
+# (CLOCK_SINK_BUFFER, drive 8, checked at the top) and those of
+# repair_design.
 set detached_diodes [detach_diodes]
-set design_before [dict create]
-foreach inst [$block getInsts] {
-    dict set design_before [$inst getName] 1
-}
 repair_design -slew_margin 20 -cap_margin 20
 set strengthened 0
 foreach inst [$block getInsts] {
-    if {[dict exists $design_before [$inst getName]]} continue
+    if {[dict exists $before_insts [$inst getName]]} continue
     if {[regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
         replace_cell [$inst getName] sg13g2_buf_4
         incr strengthened
