@@ -227,4 +227,29 @@ Run 35 took 120 minutes in all.
 - The ECO's ``repair_design`` still works without parasitics on the nets
   that it makes; the drive-4 floor keeps its buffers from the failure of
   run 34a, and setup repair then sizes them on the same parasitics.
+- The ECO writes out the two steps of ``repair_stage`` (``repair.tcl``)
+  to put its drive-4 step between them, so their settings stand in two
+  files. Folding the step into ``repair.tcl`` changes the stamps of the
+  top from the tree on, so it is left for a later release.
 - The open items of release 1.3 stay as they were (README, Weaknesses).
+
+7 Run 36: New Buffers Told Apart by the State Before the Edits
+==============================================================
+
+A reading of commit 92b8a19 after release 1.4 found that the ECO built a
+second list of the cells before ``repair_design`` although the stage
+already holds one from before its edits (``before_insts``). The only
+cells added between the two are the far clock sinks' buffers, of
+``CLOCK_SINK_BUFFER`` (``sg13g2_buf_8``), which the drive-1 and drive-2
+test never takes. The commit after d948c89 drops the second list, and the
+stage now stops (FLW-0224) if ``CLOCK_SINK_BUFFER`` is drive 1 or 2, as a
+run with ``CLOCK_SINK_BUFFER=sg13g2_buf_2`` showed::
+
+    [ERROR FLW-0224] CLOCK_SINK_BUFFER sg13g2_buf_2 would be taken for a buffer of repair_design
+
+Run 36 ran ``top-final`` with it at 12 threads on run 34's build, which
+reran the ECO and the stages after it from run 34's routed database in
+631 s (``FLW-0223``: 17 buffers, as before). ``6_3_eco.odb``,
+``6_final.v`` and ``6_final.def`` equal run 35's byte for byte. Sign-off
+and the own checks were not run again, since their inputs are the same
+files.

@@ -68,6 +68,7 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 34     fsc_top      sign-off     +0.704       0.00      +0.038     0           0          39,044      `34_release.rst`_
 35     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `34_release.rst`_
 35     fsc_top      sign-off     +0.704       0.00      +0.038     0           0          39,044      `34_release.rst`_
+36     fsc_top      sign-off     +0.704       0.00      +0.038     0           0          39,044      `34_release.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -119,7 +120,10 @@ Run 34 built both levels from an empty build with the host reset fix
 failed the own margin check, and its row gives the ECO of commit 92b8a19
 run again from the same routed database, recorded as commit df185a2.
 Run 35 is ``make release`` of release 1.4 from an empty build (commit
-df185a2).
+df185a2). Run 36 reran the top's ECO with a simpler test for its new
+buffers on run 34's build; its ECO database, netlist and DEF equal run
+35's byte for byte, so its row repeats run 35's sign-off figures; sign-off
+was not run on it again.
 Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed

@@ -67,7 +67,10 @@ read-back holds the top's Liberty view to the flat check's nominal latency
 within 0.02 ns, stage stamps hash contents only, `make release` fails on a
 clone that changes, and the Metal5 fit follows the crowding of the SRAM
 channels. Main after commit df185a2 differs from the release in documents
-only.
+and in one ECO commit that finds the new buffers of `repair_design` from
+the stage's own list of cells; run 36 reran the ECO with it and gave the
+release's ECO database, netlist and DEF byte for byte
+(`runs/34_release.rst`, section 7).
 
 | Target | Specification | Measured (run 35, commit df185a2) | Source |
 |---|---|---|---|
@@ -113,7 +116,9 @@ synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
 - The ECO's `repair_design` works without parasitics on the nets that it
   makes (EST-0027). The drive-4 floor for its new buffers keeps them from
   the failure of run 34a, and its setup repair then sizes on the same
-  parasitics.
+  parasitics. To put that step in, the ECO writes out the two steps of
+  `repair_stage`, so their settings stand in two files; folding it into
+  `repair.tcl` reruns the top from the tree and waits for a release.
 - The global-route estimate reads short nets at about twice their
   extraction and long nets a few per cent low. On release 1.4 the
   estimator's step update reads 0.78 ns on it against 1.27 ns extracted,
