@@ -180,41 +180,6 @@ if {$step eq "global"} {
     }
     utl::info FLW 153 "$fed partition pins on south edges fed through buffers of their own"
 
-    # ========================================================================
-    # Partition boundary diodes
-    # ========================================================================
-    # The partition's abstract has no antenna values, so a long top wire
-    # into one of its inputs, or from one of its outputs into a gate, can
-    # break the rule in the merged layout while check_antennas passes. A
-    # diode goes beside each partition input and beside each gate that a
-    # partition output drives.
-    set diodes 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "fsc_antenna"} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$iterm isInputSignal]} {
-                set targets [list $iterm]
-            } elseif {[$iterm isOutputSignal]} {
-                set targets {}
-                foreach load [$net getITerms] {
-                    if {$load ne $iterm && [$load isInputSignal]
-                        && ![[[$load getInst] getMaster] isBlock]} {
-                        lappend targets $load
-                    }
-                }
-            } else {
-                continue
-            }
-            foreach target $targets {
-                lassign [$target getAvgXY] found x y
-                place_diode $net $x $y boundary_diode_$diodes
-                incr diodes
-            }
-        }
-    }
-    utl::info FLW 151 "$diodes partition boundary diodes"
     detailed_placement
     global_connect
 
@@ -285,6 +250,93 @@ if {$step eq "global"} {
             -congestion_report_file $reports/6_1_grt_congestion_last.rpt
         estimate_parasitics -global_routing
     }
+
+    # ========================================================================
+    # Hardened block diodes
+    # ========================================================================
+    # A diode beside each input of a partition or an SRAM and beside each
+    # gate on a block pin's net (place_block_diodes, route_common.tcl),
+    # after the repairs, so that the gates that repair put there have
+    # theirs and repair counts no diode as a load. The cells placed so far
+    # are locked while the new cells are legalized, and only their nets are
+    # routed again.
+    global_route -start_incremental -allow_congestion
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
+    # Block inputs on shared tie cells
+    # The placement stage merges neighbouring tie cells, so up to 8 SRAM
+    # pins along an edge share one tie net, which the router joins on
+    # Metal2. The rule then weighs the inner wires of all of them against
+    # one input gate, until a layer joins the tie or a diode: on run 38
+    # three BIST address pins of u_work1 read 228.6 on Metal2 with five
+    # diodes on the net. Each block input on a shared tie net gets a tie
+    # cell of its own at its pin, whose output stands in for the diode.
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $::tie_cells} {
+            lappend ties $inst
+        }
+    }
+    set own_ties 0
+    set emptied 0
+    foreach tie $ties {
+        set master [$tie getMaster]
+        set output ""
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        set loads {}
+        set block_loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            lappend loads $iterm
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend block_loads $iterm
+            }
+        }
+        if {[llength $loads] < 2} continue
+        foreach load $block_loads {
+            set name block_tie_$own_ties
+            set copy [odb::dbInst_create $block $master $name]
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+            lassign [$load getAvgXY] found x y
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            $load disconnect
+            $load connect $copy_net
+            incr own_ties
+        }
+        if {[llength $loads] == [llength $block_loads]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr emptied
+        }
+    }
+    utl::info FLW 155 "$own_ties block inputs on shared tie nets given tie cells of their own, $emptied shared ties removed"
+
+    lassign [place_block_diodes block_diode 50 10] input_diodes gate_diodes
+    utl::info FLW 151 "$input_diodes diodes at hardened block inputs, $gate_diodes at gates on block pins' nets"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    file delete -force $reports/6_1_grt_congestion_diodes.rpt
+    global_route_checked block_diodes 0 -end_incremental -allow_congestion \
+        -congestion_report_file $reports/6_1_grt_congestion_diodes.rpt
+    estimate_parasitics -global_routing
 
     # ========================================================================
     # Antennas

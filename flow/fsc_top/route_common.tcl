@@ -67,6 +67,93 @@ proc place_diode {net x y name} {
     [$diode findITerm $::env(DIODE_PIN)] connect $net
 }
 
+# Antenna diodes at the hardened blocks' pins
+# The kit's rule counts a driver or a diode only from the metal layer that
+# joins it to the gate. check_antennas does not see the metal and gates
+# inside the blocks: the partition's abstract has no antenna values, and
+# an SRAM input's own wire takes up to 41% of the ratio limit. A route
+# into a block input, or from a block output into a gate, that climbs
+# above its lower layers and comes down again leaves those lower wires on
+# the gate alone. On release 1.4's merged layout two SRAM address inputs
+# (262 and 242 on Metal4 and Metal5, at most 200) and a buffer on a net
+# of two SRAM address inputs (254 on Metal4) broke the rule while
+# check_antennas passed.
+#
+# Every input of a hardened block (the partitions and the SRAMs), every
+# gate that a block output drives and every other gate on a block input's
+# data net gets a diode on its net placed at its pin, unless a diode or a
+# tie cell's output already stands within input_reach um of the block
+# input or gate_reach um of the gate. Legalization takes a block input's
+# diode to a free site outside the macro's 10 um halo. The caller
+# legalizes and routes. Returns the diodes added at block inputs and at
+# gates.
+set tie_cells [list [lindex $::env(TIELO_CELL_AND_PORT) 0] [lindex $::env(TIEHI_CELL_AND_PORT) 0]]
+
+proc place_block_diodes {prefix input_reach gate_reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inputs 0
+    set gates 0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            set targets {}
+            if {[$iterm isInputSignal]} {
+                lappend targets $iterm
+            }
+            if {[$iterm isOutputSignal] || [$net getSigType] ne "CLOCK"} {
+                foreach load [$net getITerms] {
+                    if {$load eq $iterm || ![$load isInputSignal]} continue
+                    set master [[$load getInst] getMaster]
+                    if {[$master isBlock] || [$master getName] eq $::env(DIODE_CELL)} continue
+                    lappend targets $load
+                }
+            }
+            set diodes {}
+            foreach load [$net getITerms] {
+                set name [[[$load getInst] getMaster] getName]
+                if {$name eq $::env(DIODE_CELL)
+                    || ($name in $::tie_cells && [$load isOutputSignal])} {
+                    lassign [$load getAvgXY] found x y
+                    lappend diodes [list $x $y]
+                }
+            }
+            foreach target $targets {
+                lassign [$target getAvgXY] found x y
+                if {[[[$target getInst] getMaster] isBlock]} {
+                    set reach $input_reach
+                } else {
+                    set reach $gate_reach
+                }
+                set covered 0
+                foreach diode $diodes {
+                    lassign $diode diode_x diode_y
+                    if {abs($x - $diode_x) + abs($y - $diode_y) <= $reach * $dbu} {
+                        set covered 1
+                        break
+                    }
+                }
+                if {$covered} continue
+                while {[$block findInst ${prefix}_$count] ne "NULL"} {
+                    incr count
+                }
+                place_diode $net $x $y ${prefix}_$count
+                lappend diodes [list $x $y]
+                if {[[[$target getInst] getMaster] isBlock]} {
+                    incr inputs
+                } else {
+                    incr gates
+                }
+            }
+        }
+    }
+    return [list $inputs $gates]
+}
+
 # Antennas left by a detailed route: diodes, then a reroute of what
 # changed, three rounds at most
 proc repair_route_antennas {stem} {
