@@ -176,55 +176,6 @@ proc reroute_marked_nets {rounds} {
     }
 }
 
-# The routing stage puts a diode beside every gate that a partition output
-# drives, since the partition's abstract has no antenna values, but it does
-# so before its own repair. A gate that repair or the edits put there later,
-# such as a hold buffer, gets its own diode unless one already stands within
-# reach um. On run 19 two hold buffers from the routing stage's repair, on
-# snapshot read data, broke the Metal2 ratio in sign-off (211 and 217, at
-# most 200), with the nearest diode 19 um away.
-proc diode_partition_loads {reach} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set added 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "fsc_antenna"} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
-            if {[$net getSigType] in {POWER GROUND}} continue
-            set diodes {}
-            set gates {}
-            foreach load [$net getITerms] {
-                if {$load eq $iterm || ![$load isInputSignal]} continue
-                if {[[[$load getInst] getMaster] isBlock]} continue
-                lassign [$load getAvgXY] found x y
-                if {[is_diode [$load getInst]]} {
-                    lappend diodes [list $x $y]
-                } else {
-                    lappend gates [list $x $y]
-                }
-            }
-            foreach gate $gates {
-                lassign $gate x y
-                set covered 0
-                foreach diode $diodes {
-                    lassign $diode diode_x diode_y
-                    if {abs($x - $diode_x) + abs($y - $diode_y) <= $reach * $dbu} {
-                        set covered 1
-                        break
-                    }
-                }
-                if {$covered} continue
-                place_diode $net $x $y eco_boundary_diode_$added
-                lappend diodes [list $x $y]
-                incr added
-            }
-        }
-    }
-    utl::info FLW 189 "$added partition boundary diodes beside gates that the edits added"
-}
-
 # SRAM inputs bind hardest on slew (0.595 ns at the slow corner). In run 10
 # the four worst of 13 over it were driven by drive-1 repeaters that repair
 # had placed 415 to 457 um away, and reached at up to 1.065 ns once routed.
@@ -237,6 +188,10 @@ proc diode_partition_loads {reach} {
 # REACH um away get a drive-4 buffer beside the driver: in run 23 a
 # sg13g2_sdfrbpq_2 beside u_work1 drove B_DIN[11] and a scan input 228 um
 # away, and sign-off read 0.856 ns of slew at the SRAM pin (at most 0.595).
+# Diodes are no loads here, and each goes with the far load beside it. On
+# run 39 a diode 20 um from A_DIN[2] of u_work0 stood more than 200 um
+# from its drive-1 scan flop, took that buffer for itself and left the
+# SRAM pin, 177 um away, on the flop at 0.723 ns; REACH is now 150 um.
 proc strengthen_sram_drivers {reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -255,14 +210,31 @@ proc strengthen_sram_drivers {reach} {
             if {![regexp {^(sg13g2_\w+)_([12])$} [[$cell getMaster] getName] -> family drive]} continue
             lassign [$driver getAvgXY] found driver_x driver_y
             set far_loads {}
+            set diodes {}
             foreach load [$net getITerms] {
                 if {![$load isInputSignal]} continue
+                if {[is_diode [$load getInst]]} {
+                    lappend diodes $load
+                    continue
+                }
                 lassign [$load getAvgXY] found x y
                 if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
                     lappend far_loads $load
                 }
             }
             if {[llength $far_loads] == 0} continue
+
+            # A diode goes with the far load that it stands beside.
+            foreach diode $diodes {
+                lassign [$diode getAvgXY] found diode_x diode_y
+                foreach load $far_loads {
+                    lassign [$load getAvgXY] found x y
+                    if {abs($x - $diode_x) + abs($y - $diode_y) <= 50 * $dbu} {
+                        lappend far_loads $diode
+                        break
+                    }
+                }
+            }
             if {[get_lib_cells -quiet */${family}_4] ne ""} {
                 replace_cell [$cell getName] ${family}_4
                 incr resized
@@ -284,6 +256,49 @@ proc strengthen_sram_drivers {reach} {
         }
     }
     utl::info FLW 175 "$resized drivers of SRAM inputs with loads over $reach um away made drive 4, $buffered far load groups buffered"
+}
+
+# An SRAM output may drive at most 64 fF at the slow corner. On run 39
+# A_DOUT[17] of u_work0 drove one flop 190 um away and the diode beside
+# it, and sign-off read 64.76 fF; repair leaves nets that an SRAM drives
+# as they are. Every SRAM output with a load, diodes aside, more than reach
+# um from its pin gets a drive-4 buffer at the pin for all its loads.
+proc buffer_sram_outputs {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffered 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] eq "fsc_antenna"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set far 0
+            set loads {}
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                set pin [get_pins $name]
+                if {[llength $pin] != 1} {
+                    utl::error FLW 225 "no timing pin for $name"
+                }
+                lappend loads $pin
+                if {[is_diode [$load getInst]]} continue
+                lassign [$load getAvgXY] found x y
+                if {abs($x - $pin_x) + abs($y - $pin_y) > $reach * $dbu} {
+                    set far 1
+                }
+            }
+            if {!$far} continue
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+                -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+                -buffer_name sram_out_buffer_$buffered -net_name sram_out_net_$buffered
+            incr buffered
+        }
+    }
+    utl::info FLW 226 "$buffered SRAM outputs with loads over $reach um away buffered at the pin"
 }
 
 # Antenna diodes on clock nets are no sinks, and sign-off counts no fanout
@@ -347,9 +362,16 @@ attach_diodes $detached_diodes
 # 1.4 ns on 117 and 70 fF.
 repair_timing -setup -setup_margin $::eco_setup_target -sequence "sizeup,swap"
 
-# SRAM inputs' distant weak drivers, then diodes for new partition loads
-strengthen_sram_drivers 200
-diode_partition_loads 10
+# SRAM inputs' distant weak drivers and outputs' far loads, then the
+# hardened blocks' diodes (place_block_diodes, route_common.tcl) for what
+# the edits changed, such as a hold buffer on a block output or a diode
+# that repair left behind a new buffer, with the routing stage's reach. On
+# run 19 two hold buffers on partition outputs broke the Metal2 ratio in
+# sign-off (211 and 217, at most 200), with the nearest diode 19 um away.
+strengthen_sram_drivers 150
+buffer_sram_outputs 150
+lassign [place_block_diodes eco_block_diode 50 10] input_diodes gate_diodes
+utl::info FLW 189 "$input_diodes diodes added at hardened block inputs, $gate_diodes at gates on block pins' nets"
 
 # Resized cells grow in place, so they are freed for legalization too.
 foreach inst $locked {
