@@ -56,15 +56,22 @@ floorplan-check:
 # Both levels to GDS, the whole sign-off of each, then the project's own
 # checks. A level that fails sign-off still gets the own checks, and the
 # target fails at the end. Each step's wall time goes to build/wall_times.txt.
+# The antenna rule on the merged layout (own-antenna-run, mk/own_checks.mk)
+# runs beside the two sign-off runs, since it reads only the top's GDS and
+# database; its log is build/logs/antenna_strict.log, and own-antenna
+# judges its result.
 WALL = scripts/wall_time.sh build/wall_times.txt
 
 signoff:
-	mkdir -p build && rm -f build/wall_times.txt
+	mkdir -p build/logs && rm -f build/wall_times.txt
 	$(WALL) flow-partition $(FLOW) antenna-final antenna-views
 	$(WALL) flow-top $(FLOW) top-final
 	status=0; \
+	$(WALL) antenna-strict $(MAKE) --no-print-directory own-antenna-run \
+	    > build/logs/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(WALL) signoff-fsc_antenna $(SIGNOFF) signoff/fsc_antenna.toml || status=1; \
 	$(WALL) signoff-fsc_top $(SIGNOFF) signoff/fsc_top.toml || status=1; \
+	wait $$antenna || true; \
 	$(WALL) own-checks $(MAKE) --no-print-directory own-checks || status=1; \
 	cat build/wall_times.txt; \
 	exit $$status

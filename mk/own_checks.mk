@@ -77,3 +77,37 @@ $(OWN_CORRELATION): own-correlation-%:
 $(OWN_MARGINS): own-margins-%:
 	@mkdir -p $(OWN_OUT)
 	set -o pipefail; scripts/stage_margins.tcl level=$* 2>&1 | tee $(OWN_OUT)/margins-$*.log
+
+# ============================================================================
+# Antenna rule on the merged layout
+# ============================================================================
+# The kit's cumulative antenna limits on the top's GDS, which holds the
+# partitions' and SRAMs' own metal and gates, with a driver or diode
+# counted only from the layer that joins it (scripts/antenna_strict.sh).
+# KLayout takes over half an hour, so `make signoff` starts it beside the
+# sign-off runs; own-antenna runs it again only when the GDS differs from
+# the one it read, by content, and fails unless its result passed.
+OWN_ANTENNA := build/antenna_strict
+OWN_CHECKS  += own-antenna
+
+.PHONY: own-antenna own-antenna-run
+
+own-antenna-run:
+	@mkdir -p $(OWN_ANTENNA)
+	rm -f $(OWN_ANTENNA)/check.log $(OWN_ANTENNA)/gds.sha256
+	sum=$$(sha256sum build/fsc_top/6_final.gds | cut -d' ' -f1); \
+	status=0; \
+	scripts/antenna_strict.sh fsc_top build/fsc_top/6_final.gds build/fsc_top/6_final.odb \
+	    $(OWN_ANTENNA)/run 4 > $(OWN_ANTENNA)/check.log 2>&1 || status=$$?; \
+	cat $(OWN_ANTENNA)/check.log; \
+	echo "$$sum" > $(OWN_ANTENNA)/gds.sha256; \
+	exit $$status
+
+own-antenna:
+	@mkdir -p $(OWN_OUT)
+	sum=$$(sha256sum build/fsc_top/6_final.gds | cut -d' ' -f1); \
+	if [ "$$(cat $(OWN_ANTENNA)/gds.sha256 2>/dev/null)" != "$$sum" ]; then \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-antenna-run || true; \
+	fi; \
+	cp $(OWN_ANTENNA)/check.log $(OWN_OUT)/antenna.log; \
+	grep -q '^CHECK fsc_top_antenna_strict [0-9]* 0 PASS$$' $(OWN_OUT)/antenna.log
