@@ -17,16 +17,16 @@ fsc_antenna,wire_length_um,546643
 fsc_top,bench_iteration_cycles,8004
 fsc_top,bench_latency_cycles,12
 fsc_top,bench_throughput_pct,100
-fsc_top,cell_area_um2,663720
+fsc_top,cell_area_um2,679101
 fsc_top,core_area_um2,5.87346e+06
 fsc_top,die_area_um2,5.9168e+06
-fsc_top,excepted_endpoints,3584
+fsc_top,excepted_endpoints,3588
 fsc_top,exceptions,8
-fsc_top,hold_slack_ns,0.038106
+fsc_top,hold_slack_ns,0.028473
 fsc_top,max_delays_ns,48.7
 fsc_top,period_ns,8.7
-fsc_top,power_mw,161.266
-fsc_top,setup_slack_ns,0.704301
+fsc_top,power_mw,161.268
+fsc_top,setup_slack_ns,0.673738
 fsc_top,synth_cells,37781
-fsc_top,timed_endpoints,24137
-fsc_top,wire_length_um,2.39479e+06
+fsc_top,timed_endpoints,24139
+fsc_top,wire_length_um,2.40377e+06
