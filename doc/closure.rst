@@ -66,33 +66,33 @@ estimates is 1.671 ns, equal to the extracted 1.671 ns.
 1.3 Top
 -------
 
-The top's figures below come from its layout of release 1.4 (commit
-df185a2; run 34 built and recorded it, run 35 is its ``make release``),
-checked against the extraction of run 34's sign-off.
+The top's figures below come from its layout of release 1.5 (commit
+6cad330; run 40 built and recorded it, run 41 is its ``make release``),
+checked against the extraction of run 40's sign-off.
 
 =========  ============  ============  ==========  ==========  =========  =========
 Layer      Estimated     Routed        Flow C      Extracted   C error    R error
            length        length        (fF/um)     C (pF)
 =========  ============  ============  ==========  ==========  =========  =========
-Metal2     1,142,287     714,444       0.1112      127.0       -0.01%     -0.06%
-Metal3     853,374       854,351       0.1946      165.7       +0.25%     -0.13%
-Metal4     258,255       291,846       0.2022      51.9        +0.67%     +0.95%
-Metal5     263,769       264,557       0.1893      50.1        -0.32%     +0.30%
-TopMetal1  89,618        86,580        0.1580      14.2        -0.10%     +0.54%
+Metal2     1,170,755     730,751       0.1112      129.8       +0.30%     +0.20%
+Metal3     849,999       854,574       0.1946      166.2       -0.42%     -0.56%
+Metal4     257,861       292,873       0.2022      52.4        -0.48%     +0.62%
+Metal5     254,179       257,560       0.1893      47.7        +0.82%     -0.74%
+TopMetal1  88,891        85,087        0.1580      14.2        -1.14%     +0.85%
 =========  ============  ============  ==========  ==========  =========  =========
 
-Every layer lies within 1% of the extraction. Metal5's value is 0.1893
+Every layer lies within 1.2% of the extraction. Metal5's value is 0.1893
 fF/um, the mean of the fits on runs 17, 19 and 21 (0.1834, 0.1912 and
 0.1932 fF/um), in place of run 11's 0.1835, which read 5.06% low on run 21.
 The fit rises with the crowding of the channels between the SRAMs (Design
-Review, finding C-19); on release 1.4 it is 0.1899 fF/um.
+Review, finding C-19); on release 1.5 it is 0.1878 fF/um.
 
-The placement value (0.1843 fF/um, 0.4331 ohm/um) lies within 0.35% of the
-extraction over 2,211,778 um of routed wire, and the layer sums lie within
+The placement value (0.1843 fF/um, 0.4331 ohm/um) lies within 0.3% of the
+extraction over 2,220,845 um of routed wire, and the layer sums lie within
 0.01% of the merged extraction. The estimate's wire capacitance over all
-nets is 444.1 pF against 438.3 pF extracted (+1.33%). The WNS on
-global-route estimates is +0.666 ns against +0.704 ns extracted, 0.038 ns
-apart. The estimate is taken on the final routed netlist, after the ECO,
+nets is 444.7 pF against 439.7 pF extracted (+1.16%). The WNS on
+global-route estimates is +0.544 ns against +0.674 ns extracted, 0.130 ns
+apart, within the 0.15 ns of the target. The estimate is taken on the final routed netlist, after the ECO,
 from the guides that the ECO's route followed.
 
 The estimate is pessimistic on short nets. It routes between the centres
@@ -112,7 +112,8 @@ estimate and 0.70 ns extracted. The estimate's worst path
 0.038 ns apart, come from different paths (Design Review, finding C-21).
 These endpoint figures were taken with the correlation check's settings
 on run 34's final database and the check's own extraction; they are not
-part of any check.
+part of any check, and they were not taken again on release 1.5, whose
+two WNS lie 0.092 ns further apart.
 
 1.4 Values of One Set for Both Levels
 -------------------------------------
@@ -134,7 +135,7 @@ that stage to sign-off (stage WNS less sign-off WNS) must stay inside the
 same margin. The margins are derived in the Specification, section 3.1, and
 the margin script (``scripts/stage_margins.tcl``) reads each stage's
 summary and the sign-off report of the same layout. The table below gives
-release 1.4's figures in ns (the partition's layout is release 1.1's).
+release 1.5's figures in ns (the partition's layout is release 1.1's).
 
 ===========  ============  =========  =========  ========  ======  ==========
 Level        Stage         Stage WNS  Sign-off   Loss      Margin  Result
@@ -142,9 +143,9 @@ Level        Stage         Stage WNS  Sign-off   Loss      Margin  Result
 fsc_antenna  placement     +1.07      +1.671     -0.601    0.87    met
 fsc_antenna  clock tree    +1.66      +1.671     -0.011    0.44    met
 fsc_antenna  global route  +1.67      +1.671     -0.001    0.26    met
-fsc_top      placement     +0.91      +0.704     +0.206    0.87    met
-fsc_top      clock tree    +0.78      +0.704     +0.076    0.44    met
-fsc_top      global route  +0.67      +0.704     -0.034    0.26    met
+fsc_top      placement     +0.91      +0.674     +0.236    0.87    met
+fsc_top      clock tree    +0.78      +0.674     +0.106    0.44    met
+fsc_top      global route  +0.65      +0.674     -0.024    0.26    met
 ===========  ============  =========  =========  ========  ======  ==========
 
 At the top, placement repairs setup with sizing and pin swaps only, twice,
@@ -164,16 +165,51 @@ Keeping the first repair's own routes instead crowded TopMetal1 at the
 SRAM column, and the detailed route did not converge (design review,
 finding C-11). Both repairs aim at 0.65 ns, above the stage's margin of
 0.26 ns, for the correlation of the post-route WNS (section 1.3). On
-release 1.4 they found 44 and 4 endpoints under that target; the first
-stopped short of it at +0.567 ns (RSZ-0062), the second reached it, and
-the stage ended at +0.67 ns.
+release 1.5 they found 38 and 2 endpoints under that target; the first
+stopped short of it at +0.561 ns (RSZ-0062), the second reached it, and
+the stage ended at +0.65 ns.
 
 The global-route stage then repairs slew and load on its last route and
 again after the antenna diodes, and stops on any data pin over the flow's
-limits; release 1.4 ends the stage with none. The ECO sizes every path
-under 0.8 ns on its extraction; it started at +0.51 ns on release 1.4, and
-sign-off reads +0.704 ns. The nets that the ECO's slew and load repair
+limits; release 1.5 ends the stage with none. The ECO sizes every path
+under 0.8 ns on its extraction; it started at +0.46 ns on release 1.5, and
+sign-off reads +0.674 ns. The nets that the ECO's slew and load repair
 makes have no parasitics in its session, so the ECO makes each new drive-1
 or drive-2 buffer of that repair drive 4 before it repairs setup and hold
-(17 on release 1.4, FLW-0223).
+(21 on release 1.5, FLW-0223).
 
+
+3 Antennas on the Merged Layout
+===============================
+
+The kit's cumulative antenna limits (200 for metal, 20 for vias) are
+checked on the top's merged GDS, which holds the SRAMs' and partitions'
+own metal and gates, with a driver or diode counted only from the metal
+layer that joins it to the gate (``scripts/antenna_strict.sh``). Sign-off's
+antenna check does not see the SRAMs' inner wires, and an SRAM input's
+own wire takes up to 41% of the limit.
+
+The global-route stage prepares every hardened block's pins after its
+repairs. Each SRAM or partition input on a shared tie net gets a tie cell
+of its own at its pin, because a tie net joined on Metal2 pools the inner
+wires of several SRAM inputs onto one gate. Every other block input, every
+gate that a block output drives and every other gate on a block input's
+data net gets a diode at its pin. The ECO adds them again where its edits
+left a pin without one, within 50 um of a block input or 10 um of a gate.
+The diodes' load is met in the ECO: SRAM outputs with a load over 150 um
+from the pin are buffered at the pin, and weak drivers of SRAM inputs with
+a load over 150 um away are made drive 4 or buffered.
+
+The table below gives the check on release 1.4's layout and on release
+1.5 (run record ``37_antenna``).
+
+=================================  ===============  ===============
+Figure                             Release 1.4      Release 1.5
+=================================  ===============  ===============
+marked gates                       5                0
+highest ratio                      262 (Metal4)     none over 200
+tie cells for single block inputs  none             1,548
+diodes placed by the routing       partition pins   750 at block
+stage                              only             inputs, 909 at
+                                                    gates
+=================================  ===============  ===============

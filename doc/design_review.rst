@@ -408,7 +408,9 @@ commit 355a0fa and passed the top's sign-off, but one own check failed on
 its layout (C-21; run record ``29_release``). Run 31 added the fix of
 C-21, and run 32 is ``make release`` of release 1.3 at commit 8b86cea,
 which holds the fixes of C-12, C-13, C-15, C-20 and C-21 (run record
-``31_release``).
+``31_release``). C-22 was raised on release 1.4's merged layout, and run
+41 is ``make release`` of release 1.5 at commit 6cad330, which holds its
+fix (run record ``37_antenna``).
 
 .. list-table::
    :header-rows: 1
@@ -554,3 +556,21 @@ which holds the fixes of C-12, C-13, C-15, C-20 and C-21 (run record
        read up to 0.34 ns low and 0.23 ns high.
      - run 32, release 1.3: 0.571 ns on estimates against 0.641 ns
        extracted, 0.070 ns apart (met on the WNS; single paths listed)
+   * - C-22
+     - On release 1.4's merged GDS, with the metal and gates inside the
+       SRAMs counted and a driver or diode counted only from the metal
+       layer that joins it to the gate, two SRAM address inputs of the
+       work banks read 262 on Metal4 and 242 on Metal5, and a buffer on a
+       net of two SRAM address inputs 254 on Metal4 (the kit's cumulative
+       limit is 200). Two more SRAM inputs read 209 and 215.
+       ``check_antennas`` and sign-off passed, since they see neither
+       the SRAMs' inner wires nor the layer at which a driver joins.
+     - major
+     - The routing stage gives each SRAM or partition input on a shared
+       tie net a tie cell of its own at its pin, then a diode to every
+       other block input, to every gate that a block output drives and
+       to every other gate on a block input's data net. The ECO adds
+       them again where its edits left a pin without one. A new own check
+       runs the kit's antenna rules with that strict counting on the top's
+       merged GDS and fails on any marker.
+     - run 41, release 1.5: own antenna check, no marker (met)

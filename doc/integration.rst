@@ -25,8 +25,8 @@ chip only through the top's views.
 
 Pin positions, port budgets and scan chains come from run 11, whose
 floorplan and pin placement later runs kept. Timing, clock, power and IR
-figures come from release 1.4 (commit df185a2): run 34 built and recorded
-the top, and run 35, ``make release`` from a clean clone with an empty
+figures come from release 1.5 (commit 6cad330): run 40 built and recorded
+the top, and run 41, ``make release`` from a clean clone with an empty
 build (Run record, section 1), reproduced its netlist and DEF byte for
 byte, with both levels passing sign-off, every own check and the release
 bars. Results and the state of sign-off are kept in the Run record and in
@@ -92,36 +92,36 @@ delay as its internal latency and balance its other ``core_clk`` sinks to
 it. The SRAM clock pins are fed about 0.7 ns ahead of the flops on purpose,
 to meet the macros' hold times, and must not be rebalanced.
 
-The flat timing check, over both levels on run 34's sign-off netlists and
+The flat timing check, over both levels on run 40's sign-off netlists and
 extracted parasitics, measured the figures below at the ``core_clk`` pin.
 The insertion delay is the late arrival, with the SDC's derate of 1.05 and
 its ``sg13g2_buf_4`` driving the pin, and it is the figure held to the
 limit. The nominal latency is the arrival of the same rising edge without
 derate and from an ideal edge at the pin. The latest sink is a top flop in
 both (``u_engine.u_work1.a_wdata[19]`` at the slow corner,
-``u_engine.acc_a_rdata[29]`` at the fast corner).
+``u_engine.acc_a_rdata[31]`` at the fast corner).
 
 =====================================  ============  ============  ======
 Figure                                 Slow corner   Fast corner   Limit
 =====================================  ============  ============  ======
-insertion delay to any flop or SRAM    2.938 ns      1.362 ns      5.1 ns
-nominal latency to any flop or SRAM    2.742 ns      1.278 ns
-skew over the flops of both levels     0.419 ns      0.215 ns      0.7 ns
+insertion delay to any flop or SRAM    2.966 ns      1.346 ns      5.1 ns
+nominal latency to any flop or SRAM    2.768 ns      1.262 ns
+skew over the flops of both levels     0.445 ns      0.203 ns      0.7 ns
 =====================================  ============  ============  ======
 
 A chip-level timing run with the top's Liberty view sees the clock tree as
 the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
 pin. The values below were read from the views that ``make handoff`` wrote
-from release 1.4's databases of run 34 (section 9). Each cell gives the
+from release 1.5's databases of run 40 (section 9). Each cell gives the
 rise and then the fall value.
 
 ============  ========================  ========================  ========================
 Clock pin     Slow, min / max (ns)      Typical, min / max (ns)   Fast, min / max (ns)
 ============  ========================  ========================  ========================
-``core_clk``  1.049, 1.091 /            0.679, 0.717 /            0.478, 0.499 /
-              2.742, 2.783              1.781, 1.864              1.278, 1.322
-``host_clk``  0.810, 0.794 /            0.526, 0.517 /            0.364, 0.356 /
-              1.126, 1.115              0.730, 0.726              0.506, 0.501
+``core_clk``  1.051, 1.094 /            0.684, 0.722 /            0.483, 0.504 /
+              2.768, 2.770              1.794, 1.850              1.262, 1.306
+``host_clk``  0.807, 0.792 /            0.524, 0.515 /            0.363, 0.355 /
+              1.120, 1.109              0.726, 0.722              0.503, 0.498
 ============  ========================  ========================  ========================
 
 The view's arcs are nominal latencies from an ideal edge at the pin, so the
@@ -129,37 +129,39 @@ rise value of ``max_clock_tree_path`` equals the flat check's nominal
 latency at both corners. The hand-off read-back fails when the two differ
 by more than 0.02 ns. The fall values are the latencies of the falling
 edge, which clocks no register in the block. The ``core_clk`` minimum
-(1.049 ns at slow) equals the nominal arrival at the clock pin of
-``u_ant3``, the earliest of the four partitions, in a session of the top's
-netlist with the partition's view. It lies within about 0.13 ns of the
-arrival at the four partitions' clock pins (1.050 to 1.064 ns early and
-1.161 to 1.175 ns late, with the pin's driving cell and the derates), and
-well below the top's earliest register, an SRAM clock at 1.772 ns late. It
-therefore ends at the partitions' pins rather than at the sinks inside
-them. The public OpenSTA source of the model writer takes the arrival at
+(1.051 ns at slow) lies at the nominal arrival at the partitions' clock
+pins. On release 1.4's layout, whose tree stage release 1.5 keeps, it
+equalled the arrival at the clock pin of ``u_ant3``, the earliest of the
+four partitions, in a session of the top's netlist with the partition's
+view, and lay within about 0.13 ns of the arrival at the four partitions'
+clock pins (1.050 to 1.064 ns early and 1.161 to 1.175 ns late, with the
+pin's driving cell and the derates), well below the top's earliest
+register, an SRAM clock at 1.772 ns late. It therefore ends at the
+partitions' pins rather than at the sinks inside them; these arrivals
+were not measured again on release 1.5. The public OpenSTA source of the model writer takes the arrival at
 each register's or macro's clock pin and leaves out a macro's own clock
 tree arcs, which matches these figures; the source of the installed build
 was not read. Where the chip needs the earliest sink, it is a partition SRAM
 clock: the top view's minimum plus the partition view's own
-``min_clock_tree_path`` rise (0.512, 0.331 and 0.231 ns) gives 1.561 ns at
-slow, 1.010 ns at typical and 0.709 ns at fast. These sums are of two
+``min_clock_tree_path`` rise (0.512, 0.331 and 0.231 ns) gives 1.563 ns at
+slow, 1.015 ns at typical and 0.714 ns at fast. These sums are of two
 views' values and were not measured flat. The maximum is not affected:
 the partitions' latest sinks lie below the top's latest flop. The
-flat insertion delay lies 0.196 ns above the view's rise value at the slow
+flat insertion delay lies 0.198 ns above the view's rise value at the slow
 corner, as listed below.
 
 =====================================================  ===========
 Step on the latest flop's arrival at the slow corner   Arrival
 =====================================================  ===========
-view, ``max_clock_tree_path`` rise                     2.742 ns
-with ``sg13g2_buf_4`` driving the pin                  2.798 ns
-with the late derate of 1.05 (flat insertion delay)    2.938 ns
+view, ``max_clock_tree_path`` rise                     2.768 ns
+with ``sg13g2_buf_4`` driving the pin                  2.825 ns
+with the late derate of 1.05 (flat insertion delay)    2.966 ns
 =====================================================  ===========
 
-The driving cell adds 0.056 ns: its own delay up to the trunk's first
+The driving cell adds 0.057 ns: its own delay up to the trunk's first
 buffer and a slower edge into the trunk than an ideal one (on run 24,
 0.027 and 0.029 ns). The chip's tree must be balanced to
-the rise value of ``max_clock_tree_path`` at each corner (2.742 ns at the
+the rise value of ``max_clock_tree_path`` at each corner (2.768 ns at the
 slow corner), which is a nominal latency. OpenSTA applies no timing derate
 to these arcs. An edge at the pin as slow as that of ``sg13g2_buf_4``
 lengthens the latency by about 0.03 ns.
@@ -310,10 +312,10 @@ on Metal4 are joined by Metal5 straps. The block's static IR drop from its
 TopMetal2 feed points to any cell is held to 36 mV, of which 24 mV fall in
 the top's grid and 12 mV inside the partitions (Specification, section 10).
 Drop in the chip's own grid up to those feed points comes on top. Sign-off
-of release 1.4 measured a worst drop of 2.91 mV in the top (0.24% of 1.2 V)
+of release 1.5 measured a worst drop of 2.94 mV in the top (0.24% of 1.2 V)
 and 0.60 mV in the partition (0.050%).
 
-The power figures below are sign-off's of release 1.4, for mode ``func`` at
+The power figures below are sign-off's of release 1.5, for mode ``func`` at
 the typical corner (1.20 V, 25 C) with extracted parasitics. Switching activity
 comes from the bench's workload test in a zero-delay simulation, so glitch
 power is left out and every figure is an estimate. Sign-off reports no power
@@ -323,12 +325,12 @@ for mode ``shift``.
 Level                                  Internal    Switching   Leakage     Total
 =====================================  ==========  ==========  ==========  ==========
 ``fsc_antenna``, each placement        21.63 mW    5.31 mW     0.003 mW    26.94 mW
-``fsc_top`` own logic and SRAMs        40.07 mW    13.41 mW    0.010 mW    53.49 mW
-``fsc_top`` with its four partitions   126.61 mW   34.63 mW    0.024 mW    161.27 mW
+``fsc_top`` own logic and SRAMs        40.09 mW    13.40 mW    0.011 mW    53.50 mW
+``fsc_top`` with its four partitions   126.61 mW   34.62 mW    0.024 mW    161.27 mW
 =====================================  ==========  ==========  ==========  ==========
 
-Of the top's own 53.49 mW, 9.75 mW are in its seven SRAMs and 18.61 mW in
-its clock network.
+Of the top's own 53.50 mW, 18.61 mW are in its clock network; on release
+1.4, 9.75 mW were in its seven SRAMs.
 
 9 Hand-off Views
 ================
@@ -412,7 +414,7 @@ where it is handled and what measures it.
 11 Open Items
 =============
 
-Release 1.4 (commit df185a2, run 35) is signed off: both levels passed
+Release 1.5 (commit 6cad330, run 41) is signed off: both levels passed
 sign-off, every own check and the release bars inside one ``make
 release``, and the pending list is empty. The items below stay open for
 chip integration.
@@ -425,21 +427,21 @@ chip integration.
      - State
      - Recorded in
    * - Flat skew
-     - 0.419 ns at the slow corner against the 0.7 ns limit, balanced by
-       the tree stage (0.264 ns after the tree, 0.360 ns after the
+     - 0.445 ns at the slow corner against the 0.7 ns limit, balanced by
+       the tree stage (0.264 ns after the tree, 0.356 ns after the
        detailed route). The latest flops, write data registers of the
        engine's work memory ``u_work1``, sit behind a clock gate and a
        buffer that the ECO gives far clock sinks.
-     - README, Release 1.4
+     - README, Release 1.5
    * - Minimum clock latency in the view
-     - The top view's ``min_clock_tree_path`` for ``core_clk`` (1.049 ns
+     - The top view's ``min_clock_tree_path`` for ``core_clk`` (1.051 ns
        at slow) ends at the partitions' clock pins (section 3), about
-       0.51 ns before the earliest sink inside them (1.561 ns, the sum of
+       0.51 ns before the earliest sink inside them (1.563 ns, the sum of
        the two views' values). The view is written by the installed tool
        and is not edited.
      - this chapter, section 3
    * - Hand-off views
-     - ``make handoff`` in run 35 wrote 32 files with their manifest,
+     - ``make handoff`` in run 41 wrote 32 files with their manifest,
        and every read-back passed (85 items), the clock latency at slow
        and fast among them. The manifest reads "tree clean".
      - this chapter, section 9

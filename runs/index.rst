@@ -69,6 +69,12 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 35     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `34_release.rst`_
 35     fsc_top      sign-off     +0.704       0.00      +0.038     0           0          39,044      `34_release.rst`_
 36     fsc_top      sign-off     +0.704       0.00      +0.038     0           0          39,044      `34_release.rst`_
+37     fsc_top      final        +0.70        0.00      +0.04      0           0          not taken   `37_antenna.rst`_
+38     fsc_top      sign-off     +0.702       0.00      +0.040     0           0          41,230      `37_antenna.rst`_
+39     fsc_top      final        +0.73        0.00      +0.04      0           0          not taken   `37_antenna.rst`_
+40     fsc_top      sign-off     +0.674       0.00      +0.028     0           0          41,333      `37_antenna.rst`_
+41     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `37_antenna.rst`_
+41     fsc_top      sign-off     +0.674       0.00      +0.028     0           0          41,333      `37_antenna.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -124,6 +130,17 @@ df185a2). Run 36 reran the top's ECO with a simpler test for its new
 buffers on run 34's build; its ECO database, netlist and DEF equal run
 35's byte for byte, so its row repeats run 35's sign-off figures; sign-off
 was not run on it again.
+Runs 37 to 40 were built on a new machine (run record ``37_antenna``).
+Run 37 rebuilt both levels at commit 2823601 from an empty build; its top
+figures are the flow's own final summary, and sign-off was not run on its
+top, but the own antenna check failed on its GDS (finding C-22). Its
+partition, unchanged, passed sign-off in run 38 and served runs 38 to 40. Run 38 built
+the top from run 37's tree with block diodes; its sign-off passed but the
+antenna check did not. Run 39 added block tie cells from the same tree,
+passed the antenna check and failed sign-off's electrical check, and its
+row gives the flow's final summary. Run 40 ran the new ECO on run 39's
+routed database and is recorded as commit 6cad330. Run 41 is ``make
+release`` of release 1.5 from an empty build (commit 6cad330).
 Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
@@ -146,6 +163,7 @@ database.
 .. _29_release.rst: 29_release.rst
 .. _31_release.rst: 31_release.rst
 .. _34_release.rst: 34_release.rst
+.. _37_antenna.rst: 37_antenna.rst
 
 The RC correlation and stage-margin figures of the signed-off partition are
 in `08_correlation.rst`_.
@@ -159,6 +177,6 @@ The placed partition (SRAMs along the north edge, pins on the west, east and
 south edges) is ``fsc_antenna_place.png``, and the placed top (four partitions
 along the west side, SRAM pairs against the east edge) is
 ``fsc_top_place.png``; the routed partition of run 5 is
-``fsc_antenna_final.png``, and the routed top of run 35 (release 1.4) is
-``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 35
+``fsc_antenna_final.png``, and the routed top of run 41 (release 1.5) is
+``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 41
 by ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

@@ -13,50 +13,53 @@ host link.
 
 ![Routed top level](runs/fsc_top_final.png)
 
-The picture is the routed top of release 1.4 (run 35, `runs/index.rst`):
+The picture is the routed top of release 1.5 (run 41, `runs/index.rst`):
 the four partitions along the west side, the top's logic column, and the
 SRAM pairs against the east edge with their channels.
 
-## Release 1.4: signed off
+## Release 1.5: signed off
 
-Release 1.4 is commit df185a2. Its figures come from run 35, one `make
+Release 1.5 is commit 6cad330. Its figures come from run 41, one `make
 release` with 12 threads at that commit, in a clean clone with an empty
 build folder and an empty home folder, which nothing changed while it ran
-(`runs/34_release.rst`). It exited 0: SIGNOFF PASS at both levels, the
-record included, every own check of both levels passing, the release bars
-of both levels, and `make handoff` with all 85 read-back items passing and
-a manifest that reads "tree clean". The release guard closed the run with
-"still at commit df185a2..., clone clean". Run 35's top netlist, DEF and
-ECO database equal those of run 34, which built and recorded the release.
+(`runs/37_antenna.rst`). It exited 0: SIGNOFF PASS at both levels, the
+record included, every own check of both levels passing, among them the
+new antenna check on the merged GDS, the release bars of both levels, and
+`make handoff` with every read-back item passing and a manifest that
+reads "tree clean". Run 41's top netlist, DEF and ECO database equal
+those of run 40, which built and recorded the release.
 
-Release 1.4 mends the host reset. The registers that form the write
-enable, address and data of the configuration FIFO's words and of the
-held drop counts are now cleared by a copy of the host reset asserted at
-a `host_clk` edge, 2 or 3 edges after the pin falls, and `host_tready`
-still falls at once (Host Interface, section 8.1). A host reset can no
-longer overwrite a word of a packet that the core side reads on through
-it. The host unit bench's case `host_reset_skewed`, in which the reset
-reaches the receiver 600 ps after the FIFO, fails on release 1.3's RTL
-and passes on release 1.4's. The top was laid out anew from synthesis;
-the partition's RTL and flow are unchanged. The top's ECO now makes the
-buffers that its `repair_design` adds drive 4: on the first build of the
-fix (run 34a) a drive-1 buffer on a 170 fF net took the worst path to
-+0.370 ns, and the own margin check failed.
+Release 1.5 meets the kit's antenna rule on the merged layout (Design
+Review, finding C-22). Counted with the SRAMs' inner metal and gates, and
+with a driver or diode counted only from the metal layer that joins it to
+the gate, release 1.4's top broke the cumulative limit of 200 on five
+gates, at most 262 on Metal4, while sign-off's antenna check passed. The
+global-route stage now gives every SRAM or partition input on a shared
+tie net a tie cell of its own at its pin (1,548), and places a diode at
+every other block input, at every gate that a block output drives and at
+every other gate on a block input's data net (750 and 909). The ECO
+buffers the 16 SRAM outputs with a load over 150 um from the pin, makes
+weak drivers of SRAM inputs with a load over 150 um away drive 4, and
+adds diodes where its edits left a pin without one. The own antenna check
+(`scripts/antenna_strict.sh`) runs the kit's deck with that counting on
+the top's GDS: 44 markers on release 1.4's layout, none on release 1.5.
+The RTL, the partition and the top's stages up to the tree are those of
+release 1.4.
 
 The fixes of the hand-off review's findings (Design Review, section 5)
-hold on release 1.4:
+hold on release 1.5:
 
-- C-12: the ECO routed 403 of 38,633 signal nets again, 37,689 kept the
+- C-12: the ECO routed 442 of 39,908 signal nets again, 38,426 kept the
   routing stage's wires, and no routing marker remained.
 - C-13: the flat skew at the slow corner is 0.264 ns after the tree
-  (bound 0.45 ns), 0.360 ns after the detailed route and 0.419 ns at
+  (bound 0.45 ns), 0.356 ns after the detailed route and 0.445 ns at
   sign-off. The ECO changes clock nets only by 11 buffers for far sinks.
 - C-15: no data pin is over the flow's slew or load limit after the global
-  route, and the ECO works at the flow's own limits, with 121 cells new
-  and 92 resized.
+  route, and the ECO works at the flow's own limits, with 131 cells new
+  and 100 resized.
 - C-20: Yosys reads the netlist, and sign-off passes with its names.
-- C-21: the post-route WNS on global-route estimates is 0.666 ns against
-  0.704 ns extracted, 0.038 ns apart. The global-route stage repairs
+- C-21: the post-route WNS on global-route estimates is 0.544 ns against
+  0.674 ns extracted, 0.130 ns apart. The global-route stage repairs
   setup to 0.65 ns (the ECO's 0.8 ns less this target's 0.15 ns), so the
   paths that the estimate reads low carry more slack. Single paths still
   read up to 0.49 ns low on the estimate (Weaknesses below).
@@ -66,33 +69,31 @@ global route stops on a missing or non-zero overflow figure, the hand-off
 read-back holds the top's Liberty view to the flat check's nominal latency
 within 0.02 ns, stage stamps hash contents only, `make release` fails on a
 clone that changes, and the Metal5 fit follows the crowding of the SRAM
-channels. Main after commit df185a2 differs from the release in documents
-and in one ECO commit that finds the new buffers of `repair_design` from
-the stage's own list of cells; run 36 reran the ECO with it and gave the
-release's ECO database, netlist and DEF byte for byte
-(`runs/34_release.rst`, section 7).
+channels. Main after commit 6cad330 differs from the release in documents
+only.
 
-| Target | Specification | Measured (run 35, commit df185a2) | Source |
+| Target | Specification | Measured (run 41, commit 6cad330) | Source |
 |---|---|---|---|
-| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.671 ns; top +0.704 ns (func), +6.578 ns (shift); flat +0.704 ns | sign-off, own flat timing |
-| Hold (slow and fast) | >= 0 | partition +0.073 ns; top +0.038 ns (fast); flat +0.038 ns (fast), +0.058 ns (slow) | sign-off, own flat timing |
-| Skew over flops, both levels | 0.7 ns | 0.419 ns slow, 0.215 ns fast (flat) | own flat timing |
-| Insertion delay to flops and SRAMs | 5.1 ns | 2.938 ns slow at most (flat); nominal latency 2.742 ns | own flat timing |
+| Setup at 115 MHz (slow) | WNS >= 0 | partition +1.671 ns; top +0.674 ns (func), +6.598 ns (shift); flat +0.674 ns | sign-off, own flat timing |
+| Hold (slow and fast) | >= 0 | partition +0.073 ns; top +0.028 ns (fast); flat +0.029 ns (fast), +0.080 ns (slow) | sign-off, own flat timing |
+| Skew over flops, both levels | 0.7 ns | 0.445 ns slow, 0.203 ns fast (flat) | own flat timing |
+| Insertion delay to flops and SRAMs | 5.1 ns | 2.966 ns slow at most (flat); nominal latency 2.768 ns | own flat timing |
 | Static IR drop | 2% top, 1% partition | top 0.24%, partition 0.050% | sign-off |
+| Antenna ratio on the merged GDS | the kit's limits (200 metal, 20 vias) | no marker (release 1.4: five gates, at most 262) | own antenna check |
 | Throughput | 100% | 100% | bench `test=workload` |
 | Pin-to-sum latency | at most 14 + D cycles | 12 cycles at D = 0 | bench `test=workload` |
 | Estimation iteration | at most 10,240 cycles | 8,004 cycles | bench `test=workload` |
-| Placed cells | about 77,000 (15,000 a partition, top corrected to about 39,400) | 103,240: 16,049 a partition, 39,044 in the top; top synthesis 37,781 | sign-off, `6_final_cells.txt` |
+| Placed cells | about 77,000 (15,000 a partition, top corrected to about 39,400) | 105,529: 16,049 a partition, 41,333 in the top, of which 1,548 block tie cells and 1,723 block diodes; top synthesis 37,781 | sign-off, `6_final_cells.txt` |
 | Partition utilization | 52% | 51.4% | own utilization check, sign-off |
 | Die outline (goal) | top 5,916,800 um2, partition 827,820 um2 | 3,440 x 1,720 um and 2,190 x 378 um | sign-off `goals` |
-| Per-layer wire R and C | within 5% of OpenRCX | partition within 1.1% on every layer; top within 1.0% on every layer; estimated wire capacitance -0.57% and +1.33% | own correlation check |
-| Post-route WNS from estimates | within 0.15 ns of extracted | partition 0.000 ns; top 0.038 ns | own correlation check |
-| Stage margins (setup at slow) | placement 0.87, tree 0.44, global route 0.26 ns | partition +1.07, +1.66, +1.67 ns; top +0.91, +0.78, +0.67 ns; every loss inside its margin (top 0.206, 0.076, -0.034 ns) | own margin check |
+| Per-layer wire R and C | within 5% of OpenRCX | partition within 1.1% on every layer; top within 1.2% on every layer; estimated wire capacitance -0.57% and +1.16% | own correlation check |
+| Post-route WNS from estimates | within 0.15 ns of extracted | partition 0.000 ns; top 0.130 ns | own correlation check |
+| Stage margins (setup at slow) | placement 0.87, tree 0.44, global route 0.26 ns | partition +1.07, +1.66, +1.67 ns; top +0.91, +0.78, +0.65 ns; every loss inside its margin (top 0.236, 0.106, -0.024 ns) | own margin check |
 | Coverage | 90% lines and branches | top 96.6% / 95.5% | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95%; partition 93% and 90% | sign-off |
 | Power (estimate) | none stated | top 161.3 mW with each partition's 26.9 mW; activity from a zero-delay run, so glitch power is left out | sign-off |
 
-Every target in the table is met by release 1.4 (run 35). What stays open
+Every target in the table is met by release 1.5 (run 41). What stays open
 is listed below.
 
 `TAPS` is 4. A first Yosys synthesis of the partition counted 8,507, 12,903
@@ -121,17 +122,20 @@ synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
   `repair.tcl` reruns the top from the tree and waits for a release.
 - The global-route estimate reads short nets at about twice their
   extraction and long nets a few per cent low. On release 1.4 the
-  estimator's step update reads 0.78 ns on it against 1.27 ns extracted,
-  and the estimate's worst path (`k1_high[25]`) 0.67 ns against 0.87 ns,
-  so the two WNS (0.666 and 0.704 ns) come from different paths
-  (Closure Notes, section 1.3). They agree within 0.038 ns because the
-  global-route stage repairs to 0.65 ns; a layout whose worst paths on the
-  two parasitics lie further apart would fail the check again (C-21).
+  estimator's step update read 0.78 ns on it against 1.27 ns extracted,
+  and the estimate's worst path (`k1_high[25]`) 0.67 ns against 0.87 ns
+  (Closure Notes, section 1.3). On release 1.5 the two WNS (0.544 and
+  0.674 ns) lie 0.130 ns apart, against 0.038 ns on release 1.4 and a
+  limit of 0.15 ns; the paths behind them were not measured again. The
+  check passes because the global-route stage repairs to 0.65 ns, and a
+  layout whose worst paths on the two parasitics lie further apart would
+  fail it again (C-21).
 - The global-route repair stops short of its 0.65 ns target on some
-  endpoints in its first session (RSZ-0062); on release 1.4 the stage ends
-  at +0.67 ns.
-- The ECO makes SRAM input drivers with a load over 200 um away drive 4
-  (65 on release 1.4) and buffers 3 far load groups. That repair belongs
+  endpoints in its first session (RSZ-0062); on release 1.5 the stage ends
+  at +0.65 ns.
+- The ECO makes SRAM input drivers with a load over 150 um away drive 4
+  (68 on release 1.5), buffers 12 far load groups, and buffers the 16
+  SRAM outputs with a load over 150 um from the pin. These repairs belong
   to the global-route stage, where the layout would change.
 - The global-route stage ends in a second session, because repair in the
   first stops with EST-0104 (inconsistent parasitics state) after the
@@ -141,14 +145,20 @@ synthesis per unit, and the top's sign-off ceiling is 72,000 cells.
   the stage and is left for a later release. The stage's two electrical
   repair loops, before and after the diodes, stay apart.
 - The top's Liberty view gives a `core_clk` `min_clock_tree_path` of
-  1.049 ns at slow, the arrival at the partitions' clock pins; the
-  earliest sink inside them is about 1.561 ns (Integration Notes,
+  1.051 ns at slow, the arrival at the partitions' clock pins; the
+  earliest sink inside them is about 1.563 ns (Integration Notes,
   sections 3 and 11).
-- The routing stage places its partition boundary diodes before its own
-  repair, and the ECO adds diodes beside the gates that repair put on
-  partition outputs later (finding C-8; 81 on release 1.4).
+- The partition's flow has no block diodes and still merges the tie cells
+  of its two SRAMs' inputs, up to 8 pins on one tie net. Its routed layout
+  gives no marker in the own antenna check, inside the top's GDS or alone,
+  but a new route of the partition could break the rule there as it did
+  at the top (finding C-22). The fix changes the partition's layout and
+  its sign-off, so it is left for a later release.
+- The own antenna check cannot tell which input of an SRAM a marked gate
+  belongs to, since an SRAM's input gates can lie far from its pins, so
+  its report names only the SRAM.
 - The top's Metal5 fit follows the crowding of the SRAM channels (C-19).
-  It reads -0.32% against the 5% limit on release 1.4.
+  It reads +0.82% against the 5% limit on release 1.5.
 - Mutants that survive: three at the top and four in the partition. Two of
   the top's are caught by checks in the unit benches (the top bench may not
   reach inside the design); the third (the estimator's write data while no
