@@ -145,7 +145,44 @@ commit 6cad330.
 ========
 
 Run 41 is ``make release`` at 6cad330 in a clean clone with an empty
-build folder and an empty home folder, 12 threads.
+build folder and an empty home folder, 12 threads. It reproduced run 40:
+the top's ``5_cts.odb``, ``6_1_grt.odb``, ``6_2_route.odb``,
+``6_3_eco.odb``, ``6_final.v`` and ``6_final.def``, and the partition's
+``6_final.def``, equal run 40's byte for byte, and every own check gave
+the same line. Both levels gave SIGNOFF PASS, the record included, the
+antenna check gave no marker, both release bars passed, and the hand-off
+read-back passed::
+
+    SIGNOFF PASS fsc_antenna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS fsc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    CHECK fsc_top_antenna_strict 0 0 PASS
+    all own checks passed
+    handoff read-back passed
+    release: still at commit 6cad33097061b6b6a54be9f7424cb6e86065a672, clone clean
+
+All 85 read-back items passed, and the manifest reads "tree clean". Its
+LEF, Liberty and netlist views of both levels have the same MD5 sums as
+those that ``make handoff`` wrote on run 40's build; the GDS and SPEF
+files differ in their sums.
+
+The wall time of each step is listed below, from ``build/wall_times.txt``.
+The antenna check ran beside the two sign-off runs.
+
+=================================  =========
+Step                               Run 41
+=================================  =========
+Partition flow, synthesis to       482 s
+views
+Top flow, synthesis to GDS         4,025 s
+Partition sign-off                 415 s
+Antenna check (beside sign-off)    756 s
+Top sign-off                       968 s
+Own checks                         600 s
+Release bars, both levels          619 s
+Hand-off                           58 s
+=================================  =========
+
+Run 41 took 120 minutes in all.
 
 6 Figures Before and After
 ==========================

@@ -228,12 +228,13 @@ lock,design,bench,mutants,coverage` at both levels, the partition's flow through
 placement with its gate, the top's synthesis, `signoff run --early` at both
 levels and the floorplan check. `.ci/run` installs what it needs and calls
 it. `make signoff` rebuilds both levels and runs the full sign-off and the
-own checks of both levels, outside CI; at 12 threads it took about
-104 minutes from an empty build (run 35), and it writes each step's
-wall time to `build/wall_times.txt`. `make handoff` then builds the
+own checks of both levels, outside CI, with the own antenna check
+beside the two sign-off runs; at 12 threads it took about 108 minutes
+from an empty build (run 41), and it writes each step's wall time to
+`build/wall_times.txt`. `make handoff` then builds the
 hand-off views of both levels with a manifest and reads each one back
 (Integration Notes, section 9). `make release` runs `make signoff`, the
 release bars of both levels and `make handoff` in turn, and logs the
-whole run to `build/logs/release.log`; run 35 took 120 minutes. Start it
+whole run to `build/logs/release.log`; run 41 took 120 minutes. Start it
 in a clean clone with an empty build folder, and leave the clone alone
 until it ends.
