@@ -176,6 +176,27 @@ proc reroute_marked_nets {rounds} {
     }
 }
 
+# SRAMs and timing pins
+proc sram_instances {} {
+    set srams {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [$master getName] ne "fsc_antenna"} {
+            lappend srams $inst
+        }
+    }
+    return $srams
+}
+
+proc timing_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+        utl::error FLW 193 "no timing pin for $name"
+    }
+    return $pin
+}
+
 # SRAM inputs bind hardest on slew (0.595 ns at the slow corner). In run 10
 # the four worst of 13 over it were driven by drive-1 repeaters that repair
 # had placed 415 to 457 um away, and reached at up to 1.065 ns once routed.
@@ -197,9 +218,7 @@ proc strengthen_sram_drivers {reach} {
     set dbu [$block getDbUnitsPerMicron]
     set resized 0
     set buffered 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] || [$master getName] eq "fsc_antenna"} continue
+    foreach inst [sram_instances] {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             set net [$iterm getNet]
@@ -242,12 +261,7 @@ proc strengthen_sram_drivers {reach} {
             }
             set far_pins {}
             foreach load $far_loads {
-                set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
-                set pin [get_pins $name]
-                if {[llength $pin] != 1} {
-                    utl::error FLW 193 "no timing pin for $name"
-                }
-                lappend far_pins $pin
+                lappend far_pins [timing_pin $load]
             }
             insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far_pins \
                 -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
@@ -267,9 +281,7 @@ proc buffer_sram_outputs {reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set buffered 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] || [$master getName] eq "fsc_antenna"} continue
+    foreach inst [sram_instances] {
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} continue
             set net [$iterm getNet]
@@ -279,12 +291,7 @@ proc buffer_sram_outputs {reach} {
             set loads {}
             foreach load [$net getITerms] {
                 if {![$load isInputSignal]} continue
-                set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
-                set pin [get_pins $name]
-                if {[llength $pin] != 1} {
-                    utl::error FLW 225 "no timing pin for $name"
-                }
-                lappend loads $pin
+                lappend loads [timing_pin $load]
                 if {[is_diode [$load getInst]]} continue
                 lassign [$load getAvgXY] found x y
                 if {abs($x - $pin_x) + abs($y - $pin_y) > $reach * $dbu} {
@@ -304,7 +311,7 @@ proc buffer_sram_outputs {reach} {
 # Antenna diodes on clock nets are no sinks, and sign-off counts no fanout
 # to them.
 proc is_diode {inst} {
-    return [string match *antenna* [[$inst getMaster] getName]]
+    return [expr {[[$inst getMaster] getName] eq $::env(DIODE_CELL)}]
 }
 
 set locked {}
