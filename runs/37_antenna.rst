@@ -241,3 +241,14 @@ is 0.010 ns below release 1.4's and above the 0 ns target.
 - Run 37's top was not signed off; its GDS serves as the bad input of the
   antenna check.
 - The open items of release 1.4 stay as they were (README, Weaknesses).
+
+8 Run 42: The ECO's SRAM Steps Share Their Lookups
+==================================================
+
+After release 1.5 the ECO's two SRAM steps were given one list of SRAMs
+and one timing-pin lookup, and ``is_diode`` now compares the master with
+``DIODE_CELL``; before, it also matched the partition ``fsc_antenna``. Run
+42 ran the ECO and the stages after it at 12 threads from run 40's routed
+database. Its ``6_3_eco.odb``, ``6_final.v`` and ``6_final.def`` equal
+run 41's byte for byte, so sign-off and the own checks were not run
+again.

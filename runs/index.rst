@@ -75,6 +75,7 @@ Run    Level        Stage        WNS (ns)     TNS (ns)  Hold (ns)  Overflow    D
 40     fsc_top      sign-off     +0.674       0.00      +0.028     0           0          41,333      `37_antenna.rst`_
 41     fsc_antenna  sign-off     +1.671       0.00      +0.073     0           0          16,049      `37_antenna.rst`_
 41     fsc_top      sign-off     +0.674       0.00      +0.028     0           0          41,333      `37_antenna.rst`_
+42     fsc_top      sign-off     +0.674       0.00      +0.028     0           0          41,333      `37_antenna.rst`_
 =====  ===========  ===========  ===========  ========  =========  ==========  =========  ==========  ===========================
 
 Cells are placed standard cells without the SRAMs and, at the top, without
@@ -141,6 +142,9 @@ passed the antenna check and failed sign-off's electrical check, and its
 row gives the flow's final summary. Run 40 ran the new ECO on run 39's
 routed database and is recorded as commit 6cad330. Run 41 is ``make
 release`` of release 1.5 from an empty build (commit 6cad330).
+Run 42 reran the top's ECO with shared SRAM lookups on run 40's build;
+its ECO database, netlist and DEF equal run 41's byte for byte, so its
+row repeats run 41's sign-off figures; sign-off was not run on it again.
 Hold at the partition is before the clock tree, where every
 SRAM input misses by design until the SRAM clocks are set early. Overflow is
 the global router's total overflow on a trial global route of the placed
@@ -178,5 +182,6 @@ south edges) is ``fsc_antenna_place.png``, and the placed top (four partitions
 along the west side, SRAM pairs against the east edge) is
 ``fsc_top_place.png``; the routed partition of run 5 is
 ``fsc_antenna_final.png``, and the routed top of run 41 (release 1.5) is
-``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 41
+``fsc_top_final.png``. They are drawn from the databases of runs 2, 4, 5 and 40
+(whose netlist and DEF equal run 41's)
 by ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

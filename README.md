@@ -70,7 +70,9 @@ read-back holds the top's Liberty view to the flat check's nominal latency
 within 0.02 ns, stage stamps hash contents only, `make release` fails on a
 clone that changes, and the Metal5 fit follows the crowding of the SRAM
 channels. Main after commit 6cad330 differs from the release in documents
-only.
+and in one ECO commit that shares the SRAM steps' lookups; run 42 reran
+the ECO with it and gave the release's ECO database, netlist and DEF byte
+for byte (`runs/37_antenna.rst`, section 8).
 
 | Target | Specification | Measured (run 41, commit 6cad330) | Source |
 |---|---|---|---|
